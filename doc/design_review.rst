@@ -1,0 +1,116 @@
+===========================
+Zarzis-TRK Design Review
+===========================
+
+1 Findings
+==========
+
+The plan was read against the requirements by engineers who had no part in it, working concrete cases through the
+units, budgets, clocks and modes. Every finding below held for the plan, and the plan and this design were changed
+at the cause. The table gives the failing case, the severity, the fix and the test or run that covers it. The
+state of each cover is given in section 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - Beat 1,023 of a block is accepted in cycle t and sample 63 reaches its memory a few cycles later, while an
+       FFT started on the beat count already reads that single-port macro.
+     - medium
+     - The FFT starts on the compressor's completed write of sample 63. An RTL assertion fails when two users
+       request one memory in a cycle.
+     - Testbench run ``workload`` (back-to-back blocks, every compressed sample and each channel's final spectra
+       read through the memory window) with the assertion active.
+   * - R2
+     - One set of result registers was overwritten by every block, so at ``done`` only channel 7 block 3 was
+       readable.
+     - medium
+     - Results are kept per channel: the last block's peak bin, power and frequency estimate and the phase of
+       each block.
+     - Testbench run ``workload`` reads every channel's results after ``done``.
+   * - R3
+     - A configuration reset cleared the held address and data in mid-crossing, and an engine reset let
+       ``cfg_ack`` return zero data.
+     - high
+     - Held registers have no reset and change only under the handshake. The engine-reset flag is synchronized
+       into the configuration domain and refuses accesses with ``cfg_err``. A write caught by a configuration
+       reset is carried out intact or not at all, by the rule in *Zarzis-TRK Interface*, section 5.
+     - Testbench runs ``reset_engine``, ``reset_cfg`` and ``reset_both``.
+   * - R4
+     - A tone at a bin midpoint lets noise pick alternate bins, and neighbouring bins of a 64-point kernel differ
+       by 63/128 turn, so the coherent sum cancelled.
+     - high
+     - The rotation is minus (block phase + offset x 63/128 turn), with the offset from the block's own peak bin.
+     - Model test of the midpoint tone, and testbench run ``workload`` on channel 1 of the snapshot (coherent
+       power within 1 dB of the single-bin case).
+   * - R5
+     - ``rst_n`` falling 4 ns before an edge dropped ``s_axis_tready`` inside the controller's window and cleared
+       SRAM controls inside a write's hold window.
+     - medium
+     - Reset assertion is synchronized as well as its release.
+     - Testbench run ``reset_phase`` checks that ``s_axis_tready`` changes only at ``clk`` edges and that no
+       memory word outside the run changes.
+   * - R6
+     - A write of a G2 delay while that channel streams changed the code at a cycle set by the asynchronous
+       clocks.
+     - medium
+     - Every write while busy is refused with ``cfg_err`` and has no effect.
+     - Testbench run ``busy``.
+   * - R7
+     - SRAM clock pins 0.4 ns early with registers spread about their mean gave 0.625 ns of skew.
+     - high
+     - Skew is counted over every sink, SRAM pins included, the SRAMs are not clocked early, and their input hold
+       is met with delay cells.
+     - The project's clock measurement after the clock tree, at both corners.
+   * - R8
+     - A core sized from placed area started at 46% to 48% on the synthesized netlist.
+     - medium
+     - The core is (synthesized cell area + 478,319 um2) / 0.53 at 1.3:1.
+     - The floorplan check in CI recomputes utilization from the synthesized netlist and the die.
+   * - R9
+     - The plan gave no formula for the offset. A parabola through the three powers puts a tone 0.25 bin above
+       bin k at 0.019 bin, so the block phase falls behind by 0.231 turn a block and four equal peaks add to
+       0.36 of one.
+     - high
+     - The offset is the real part of (L - R) / (2M - L - R) on the complex bins, exact for a tone with a
+       rectangular window (*Zarzis-TRK Tracking Engine*, section 3.6).
+     - Model test of the offset and of the four-block coherent sum on ideal tones across the bin, and the
+       bit-exact testbench comparison of every channel's state.
+   * - R10
+     - After an engine reset in mid-replay the controller kept its beat valid, the next run took it as beat 0 and
+       every channel was correlated out of place with nothing to detect it.
+     - high
+     - ``s_axis_tlast`` marks beat 4,095 of each channel. Any other position ends the run with STREAM_ERROR, and
+       the controller must abandon its replay when it resets the engine.
+     - Testbench run ``tlast``.
+   * - R11
+     - In the scan capture cycle both domains run on ``clk`` with ``scan_en`` low, which neither timing mode
+       covered, so a hold miss on a crossing path went unseen.
+     - medium
+     - ``shift`` leaves ``scan_en`` free, so capture paths are timed, and the crossings' hold false paths apply in
+       ``func`` only. Hold is repaired in both modes.
+     - Sign-off timing in ``shift`` mode at the fast corner, after routing.
+   * - R12
+     - One section served memory-window reads while busy and another allowed the window only while idle, so a read
+       during an FFT pass could corrupt a butterfly, hang the port or return stale data as valid.
+     - medium
+     - A memory-window access while busy is refused with ``cfg_err`` and makes no SRAM access.
+     - Testbench run ``busy`` reads the window back to back through every FFT pass.
+   * - R13
+     - Nothing cleared the coherent sums and block phase before a new snapshot, so old sums were rotated into the
+       new ones.
+     - medium
+     - The stitcher uses zero for the block phase and sums on block 0 of each channel.
+     - Model test of two consecutive snapshots, and testbench run ``gaps`` (second snapshot without rewriting
+       those fields).
+
+2 State of the covers
+=====================
+
+This section is kept with the run table and names the runs that exercised each cover.
