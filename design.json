@@ -23,17 +23,40 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.503, "target_ns": 8.503},
-    {"port": "cfg_clk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 8.503,
+      "target_ns": 8.503
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "trk_tb",
-    "files": ["tb/trk_tb.sv"],
+    "files": [
+      "tb/trk_tb_monitor.sv",
+      "tb/trk_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=gaps",
@@ -43,14 +66,30 @@
       "+test=reset_engine",
       "+test=reset_cfg",
       "+test=reset_both",
-      "+test=reset_phase"
+      "+test=reset_phase",
+      "+test=tlast +seed=3",
+      "+test=reset_phase +seed=2",
+      "+test=reset_cfg +seed=7"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/trk_model.py",
-  "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/trk_func.sdc"]},
-  "goal": {"figure": "bench_snapshot_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/trk_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_snapshot_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

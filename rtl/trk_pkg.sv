@@ -5,7 +5,7 @@
 
 package trk_pkg;
 
-  parameter int NUM_CHANNELS = 8;
+  parameter int NUM_CHANNELS = 6;
 
   localparam logic [31:0] TRK_ID = 32'h5A54524B;
 
