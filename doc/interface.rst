@@ -72,8 +72,9 @@ The register port is a four-phase handshake synchronous to ``cfg_clk``. The host
 ``cfg_err`` are valid while ``cfg_ack`` is high. The host then lowers ``cfg_req``, and the block lowers ``cfg_ack``.
 A new request may be raised once ``cfg_ack`` is low.
 
-An access crosses into ``clk`` and back, and takes about 10 ``cfg_clk`` cycles. A refusal during an engine reset
-is answered within 2 ``cfg_clk`` cycles.
+An access crosses into ``clk`` and back. ``cfg_ack`` rises 6 to 7 ``cfg_clk`` cycles after ``cfg_req``, and falls
+about 3 cycles after ``cfg_req`` falls, once the engine has seen the request end. A refusal during an engine reset is
+answered within 2 ``cfg_clk`` cycles. Writes return 0 on ``cfg_rdata``.
 
 3.2 Errors
 ----------
@@ -84,7 +85,7 @@ every error.
 * The address is not in the map, or a read-only register is written.
 * The engine is busy and the access is a write of any kind, START included (R6 in *Zarzis-TRK Design Review*).
 * The engine is busy and the access reaches the memory window, read or write. No SRAM is accessed.
-* CHANNELS is written with 0 or with more than NUM_CHANNELS.
+* CHANNELS is written with 0 or with more than NUM_CHANNELS in bits [3:0]. Bits [31:4] are ignored.
 * The configuration domain sees the engine in reset.
 
 Reads of registers and of the register file are served while the engine is busy.

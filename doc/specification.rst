@@ -12,8 +12,10 @@ phase of the peak and adds the four blocks of each channel coherently.
 
 The block is hardened flat as one level, ``trk``, on IHP SG13G2 at 117.6 MHz (8.503 ns) with six
 RM_IHPSG13_1P_512x32_c2_bm_bist SRAMs. The channel count ``NUM_CHANNELS`` sets the size of the register file, the
-result registers and the memory regions. It is 8 unless the trial synthesis recorded in the run table chose
-otherwise, and every figure below is given for 8.
+result registers and the memory regions. The trial placement set it to 6, the count within the accepted range of 6
+to 8 that comes nearest the planned 31,000 placed cells (the run record *Channel count* gives the figures). The
+throughput figures below are given for 8 channels, the largest count, and the register file is described for 8
+rows, of which the first NUM_CHANNELS exist.
 
 The ports, registers and the order of competing requests are given in *Zarzis-TRK Interface*. This document gives
 the units, the arithmetic, the memories, clocks and resets, and the physical plan.
@@ -156,7 +158,8 @@ with i + h. With the twiddle exponent m = (i mod h) << p and the 16-bit twiddle
     Wr[m] = round(32767 cos(2 pi m / 64))
     Wi[m] = -round(32767 sin(2 pi m / 64))          m = 0 to 31
 
-the butterfly on a = x[i] and b = x[i + h] gives, per component,
+(no entry is a tie, so the rounding rule does not matter) the butterfly on a = x[i] and b = x[i + h] gives, per
+component,
 
     x[i]     = sat16(rne(a + b, 1))
     d        = a - b
@@ -273,8 +276,9 @@ write 1   stitcher, or register port      words 2 and 3, or one 32-bit word
 ========  ==============================  ============================================
 
 Write 0 and write 1 touch different fields while a run is busy, and the register port writes only while the engine
-is idle. If both write the same bit in one cycle, write 0 wins. Each 32-bit word of each row is clocked through its
-own clock gate, enabled by any write to that word.
+is idle. If both write the same bit in one cycle, write 0 wins. Each row has five clock gates, one for each of words
+0, 2 and 3 and two for word 1, whose frequency and code phase fields are written by different ports. A gate is
+enabled by any write to its bits.
 
 5 Memories
 ==========
@@ -337,7 +341,8 @@ Reset          Minimum     Derivation
 ``rst_n``      200 ns      2 ``clk`` cycles to assert, then the engine-reset flag crosses to ``cfg_clk`` in
                            3 cycles and the register port drops its request in one more (80 ns + 17 ns), with
                            a margin for both clocks' synchronizer uncertainty
-``cfg_rst_n``  100 ns      2 ``cfg_clk`` cycles to assert and 2 to clear ``cfg_ack``, plus one cycle of margin
+``cfg_rst_n``  100 ns      2 ``cfg_clk`` cycles to assert, which clears ``cfg_ack``, and 2 more for the engine to
+                           see the request fall, plus one cycle of margin
 =============  ==========  ===================================================================================
 
 6.3 Register port crossing
@@ -355,8 +360,11 @@ While it shows the engine in reset, the register port answers every request at o
 the internal request is dropped. The engine side of the handshake is held in reset until then, so no stale request
 reaches it when the reset ends.
 
-A new internal request is raised only while the synchronized acknowledge is low. After a configuration reset the
-port therefore waits for an acknowledge that the engine still holds to fall before it serves the next request.
+A new internal request is raised only while the synchronized acknowledge is low, and ``cfg_ack`` falls only once
+both ``cfg_req`` and the synchronized acknowledge are low. A request that the host raises after ``cfg_ack`` has
+fallen is therefore raised internally at the first edge, so a configuration reset cannot catch it waiting. After a
+configuration reset the port waits for an acknowledge that the engine still holds to fall before it serves the next
+request.
 
 Crossings are bounded by ``set_max_delay -ignore_clock_latency`` of one destination period, with
 ``set_false_path -hold`` in ``func``. In ``shift`` both domains run on ``clk`` and their paths are timed as
@@ -413,9 +421,11 @@ register port, the resets and the test ports northwards.
 8.4 Power
 ---------
 
-The grid uses Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps, which are the block's supply
-pins. Metal5 straps over the SRAMs tie their Metal4 supply pins to TopMetal1. Nothing is drawn on TopMetal2, which
-belongs to the chip. The static IR drop limit is 3% on each rail.
+The grid uses Metal1 rails joined directly to vertical TopMetal1 straps (2.2 um wide at a 37.8 um pitch), which are
+the block's supply pins. Horizontal Metal5 straps over the SRAMs tie their Metal4 supply pins to TopMetal1. Metal5
+straps over the standard cells were left out, because the grid generator could not reach the rails in the narrow
+gaps between the macros with them (PDN-0179). Nothing is drawn on TopMetal2, which belongs to the chip. The static
+IR drop limit is 3% on each rail.
 
 9 Clock plan
 ============

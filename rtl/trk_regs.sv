@@ -57,7 +57,15 @@ module trk_regs
 
   logic                               request_sync;
   logic                               access_start;
-  logic [5:0]                         access_stage;
+  logic [6:0]                         access_stage;
+  logic                               decode_clock;
+  logic                               window_access;
+  logic                               control_access;
+  logic                               channels_access;
+  logic                               state_access;
+  logic                               g2_access;
+  logic [31:0]                        register_value;
+  logic                               value_clock;
   logic                               capture_clock;
   logic                               write;
   logic [12:0]                        address;
@@ -148,9 +156,10 @@ module trk_regs
   // Access sequence
   // ==========================================================================
 
-  // Stage 0 captures the request and decides on the refusal, and stage 1
-  // performs the access. A memory read returns in stage 4. No acknowledge is
-  // raised for a request that the port has already dropped.
+  // Stage 0 captures the request and decodes it, and stage 1 performs the
+  // access. A memory request leaves in stage 2 and its data returns in stage
+  // 5, when the read data is captured. No acknowledge is raised for a request
+  // that the port has already dropped.
   trk_sync u_request_sync (
     .clk   (clk),
     .rst_n (rst_n),
@@ -167,11 +176,11 @@ module trk_regs
       access_stage       <= '0;
       access_acknowledge <= 1'b0;
     end else begin
-      access_stage <= {access_stage[4:0], access_start};
+      access_stage <= {access_stage[5:0], access_start};
 
       if (!request_sync) begin
         access_acknowledge <= 1'b0;
-      end else if (access_stage[5]) begin
+      end else if (access_stage[6]) begin
         access_acknowledge <= 1'b1;
       end
     end
@@ -192,22 +201,33 @@ module trk_regs
     write_data <= access_write_data;
   end
 
-  always_ff @(posedge clk) begin
-    if (access_stage[0]) begin
-      access_error <= refused;
-    end
+  // Decode result
+  trk_clock_gate u_decode_gate (
+    .clk         (clk),
+    .enable      (access_stage[0]),
+    .test_enable (scan_en),
+    .gated_clk   (decode_clock)
+  );
+
+  always_ff @(posedge decode_clock) begin
+    access_error    <= refused;
+    window_access   <= window_select;
+    control_access  <= control_select;
+    channels_access <= channels_select;
+    state_access    <= state_select;
+    g2_access       <= g2_select;
   end
 
   // ==========================================================================
   // Global registers
   // ==========================================================================
 
-  assign start_command = perform_write && control_select && write_data[0];
+  assign start_command = perform_write && control_access && write_data[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       channel_count <= 4'(NUM_CHANNELS);
-    end else if (perform_write && channels_select) begin
+    end else if (perform_write && channels_access) begin
       channel_count <= write_data[3:0];
     end
   end
@@ -219,14 +239,19 @@ module trk_regs
   assign rd3_addr = channel;
   assign rd3_word = offset[1:0];
 
-  assign wr1_en          = perform_write && state_select;
+  assign wr1_en          = perform_write && state_access;
   assign wr1_addr        = channel;
   assign wr1_word_enable = 4'b0001 << offset[1:0];
   assign wr1_data        = write_data;
 
-  always_comb begin
-    for (int m = 0; m < MEMORY_COUNT; m++) begin
-      memory_request[m] = perform && window_select && memory_code == 3'(m);
+  // The window request is registered, so the memory muxes start from a flop
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      memory_request <= '0;
+    end else begin
+      for (int m = 0; m < MEMORY_COUNT; m++) begin
+        memory_request[m] <= perform && window_access && memory_code == 3'(m);
+      end
     end
   end
 
@@ -248,7 +273,7 @@ module trk_regs
     logic [21:0] frequency;
 
     // G2 delay
-    assign g2_write[c] = perform_write && g2_select && channel == 3'(c);
+    assign g2_write[c] = perform_write && g2_access && channel == 3'(c);
 
     trk_clock_gate u_g2_gate (
       .clk         (clk),
@@ -354,17 +379,29 @@ module trk_regs
     end
   end
 
+  // Register value, one stage before the memory data returns
+  trk_clock_gate u_value_gate (
+    .clk         (clk),
+    .enable      (access_stage[2]),
+    .test_enable (scan_en),
+    .gated_clk   (value_clock)
+  );
+
+  always_ff @(posedge value_clock) begin
+    register_value <= register_data;
+  end
+
   // Writes and refused accesses return 0
   always_comb begin
     read_value = '0;
     if (!access_error && !write) begin
-      read_value = window_select ? memory_read_data[memory_code] : register_data;
+      read_value = window_access ? memory_read_data[memory_code] : register_value;
     end
   end
 
   trk_clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (access_stage[4]),
+    .enable      (access_stage[5]),
     .test_enable (scan_en),
     .gated_clk   (read_clock)
   );

@@ -1,0 +1,85 @@
+# ------------------------------------------------------------------------------
+# config.mk
+# ORFS settings of the trk block
+# ------------------------------------------------------------------------------
+
+TRK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+TRK_FLOW := $(TRK_ROOT)/flow
+
+export DESIGN_NAME     = trk
+export DESIGN_NICKNAME = trk
+export PLATFORM        = ihp-sg13g2
+export NUM_CORES       = 8
+
+# ==============================================================================
+# Libraries
+# ==============================================================================
+
+SRAM_NAME = RM_IHPSG13_1P_512x32_c2_bm_bist
+SRAM_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_GDS  = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+
+# Synthesis maps against the slow corner, which sets the clock
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# ==============================================================================
+# Constraints
+# ==============================================================================
+
+export TRK_FUNC_SDC  = $(TRK_ROOT)/constraints/trk_func.sdc
+export TRK_SHIFT_SDC = $(TRK_ROOT)/constraints/trk_shift.sdc
+export SDC_FILE      = $(TRK_FLOW)/trk_flow.sdc
+
+# ==============================================================================
+# Synthesis
+# ==============================================================================
+
+export VERILOG_FILES = $(TRK_ROOT)/rtl/trk_pkg.sv \
+                       $(filter-out %/trk_pkg.sv,$(sort $(wildcard $(TRK_ROOT)/rtl/*.sv)))
+
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_HIERARCHICAL     = 0
+export ABC_AREA               = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8503
+
+# ==============================================================================
+# Floorplan
+# ==============================================================================
+
+-include $(TRK_FLOW)/outline.mk
+
+export REMOVE_ABC_BUFFERS  = 1
+export MAKE_TRACKS         = $(TRK_FLOW)/make_tracks.tcl
+export POST_FLOORPLAN_TCL  = $(TRK_FLOW)/scan_replace.tcl
+export IO_CONSTRAINTS      = $(TRK_FLOW)/pin_placement.tcl
+export MACRO_PLACEMENT_TCL = $(TRK_FLOW)/macro_placement.tcl
+export TAPCELL_TCL         = $(TRK_FLOW)/cut_rows.tcl
+export PDN_TCL             = $(TRK_FLOW)/pdn.tcl
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# ==============================================================================
+# Placement
+# ==============================================================================
+
+# Placement follows wire length, and setup is repaired once the cells are
+# placed, before detailed placement
+export GPL_TIMING_DRIVEN = 0
+export PLACE_DENSITY     = 0.60
+export POST_RESIZE_TCL   = $(TRK_FLOW)/repair_placed.tcl
+
+# ==============================================================================
+# Repair
+# ==============================================================================
+
+export HOLD_SLACK_MARGIN = 0.03

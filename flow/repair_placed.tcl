@@ -1,0 +1,12 @@
+# ------------------------------------------------------------------------------
+# repair_placed.tcl
+# Setup repair on the globally placed netlist
+# ------------------------------------------------------------------------------
+
+# Placement only buffers for slew and load, so weak cells from the area mapping
+# stay on long paths. Repairing setup here lets placed timing be judged before
+# the clock tree, which repairs again with the real latencies.
+estimate_parasitics -placement
+repair_timing_helper -setup
+report_worst_slack -max
+report_tns
