@@ -1,0 +1,21 @@
+=============
+Zarzis-TRK runs
+=============
+
+The table lists every run that decided something. Slack is at the slow corner (1.08 V, 125 C) with the functional
+SDC, ideal clocks and placement parasitics unless the record says otherwise. Cells count every placed instance
+except the six SRAMs, tie cells included.
+
+=============  =======  ===========  ==========  ==========  =========  ========  =========  ==========================
+Run            Commit   Stage        WNS (ns)    TNS (ns)    Hold (ns)  Overflow  DRC        Area (std cells, um2)
+=============  =======  ===========  ==========  ==========  =========  ========  =========  ==========================
+trial-8        e9cf698  3_place      -6.10       -657.2      not run    not run   not run    38,406 cells
+trial-7        e9cf698  3_place      not read    not read    not run    not run   not run    37,092 cells
+trial-6        e9cf698  3_place      not read    not read    not run    not run   not run    35,811 cells
+place-6        450a732  3_place      -0.06       -0.11       not run    not run   not run    35,849 cells, 562,419
+=============  =======  ===========  ==========  ==========  =========  ========  =========  ==========================
+
+Records:
+
+* *Channel count* (runs trial-8, trial-7 and trial-6) in ``channel_count.rst``.
+* *Trial placement* (run place-6) in ``trial_placement.rst``.
