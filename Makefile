@@ -31,7 +31,9 @@ bench:
 	$(SIGNOFF) run signoff/trk.toml -j $(JOBS) --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	$(SIGNOFF) run signoff/trk.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/mutants
+	$(SIGNOFF) run signoff/trk.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/mutants
+
+include tests/tests.mk
 
 # ------------------------------------------------------------------------------
 # Physical flow
@@ -43,7 +45,7 @@ include flow/flow.mk
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-test: model-test mutants place-gp check-floorplan check-floorplan-bad early
+test: model-test xprop xprop-bad mutants place-gp check-floorplan check-floorplan-bad early
 
 clean:
 	rm -rf build/*

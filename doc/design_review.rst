@@ -113,4 +113,7 @@ state of each cover is given in section 2.
 2 State of the covers
 =====================
 
-This section is kept with the run table and names the runs that exercised each cover.
+The testbench covers (R1 to R6, R10, R12 and R13) ran and passed in ``signoff run --only lock,design,bench`` at
+commit 450a732, with the RTL assertion of R1 active in every run. The model tests of R4, R9 and R13 ran and passed
+at the same commit. The floorplan check of R8 ran and passed in run place-6. The covers of R7 (clock measurement)
+and R11 (``shift`` timing at the fast corner) need the clock tree and routing, which have not run yet.
