@@ -68,7 +68,7 @@
       "+test=reset_both",
       "+test=reset_phase",
       "+test=tlast +seed=3",
-      "+test=reset_phase +seed=2",
+      "+test=random",
       "+test=reset_cfg +seed=7"
     ]
   },

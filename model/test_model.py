@@ -22,6 +22,11 @@ def snapshot():
     return gen_cases.build_snapshot()
 
 
+@pytest.fixture(scope="module")
+def random_snapshot():
+    return gen_cases.build_random_snapshot()
+
+
 def tone_blocks(frequency_bins, amplitude, phase, blocks=model.BLOCKS, noise=0.0, seed=0):
     n = np.arange(blocks * model.SAMPLES_PER_BLOCK)
     tone = amplitude * np.exp(2j * np.pi * (frequency_bins * n / 64 + phase))
@@ -329,8 +334,80 @@ def test_memory_images(snapshot):
             assert engine.read_register(model.ADDRESS_MEMORY + 512 * block + 64 * channel + 1) == words[1]
 
 
-def test_case_files_are_current(snapshot):
-    for name, text in gen_cases.case_files(*snapshot).items():
+# ---- Random snapshot --------------------------------------------------------
+
+def pass_0_ties(samples):
+    real = np.array(samples[0], dtype=np.int64)
+    imag = np.array(samples[1], dtype=np.int64)
+    d_r = real[:32] - real[32:]
+    d_i = imag[:32] - imag[32:]
+    products = np.concatenate((d_r * model.TWIDDLE_R - d_i * model.TWIDDLE_I,
+                               d_r * model.TWIDDLE_I + d_i * model.TWIDDLE_R))
+    ties = products[(products & 0xFFFF) == 0x8000]
+    return ties[((ties >> 16) & 1) == 0], ties[((ties >> 16) & 1) == 1]
+
+
+def test_random_twiddle_ties(random_snapshot):
+    _, _, engine = random_snapshot
+    for block in range(model.BLOCKS):
+        even, odd = pass_0_ties(engine.record(gen_cases.TIE_CHANNEL, block).samples)
+        assert len(even) >= 12 and len(odd) >= 12
+
+
+def test_random_peak_vectors(random_snapshot):
+    _, _, engine = random_snapshot
+    for channel in gen_cases.VECTOR_CHANNELS:
+        for block in range(model.BLOCKS):
+            record = engine.record(channel, block)
+            real, imag = record.samples
+            assert len(set(real)) == 1 and len(set(imag)) == 1
+            assert record.estimate.peak_bin == 0 and record.estimate.offset == 0
+            assert record.estimate.peak == (real[0], imag[0])
+
+
+def faulty_cordic(x, y, fault):
+    iteration, register, side, bit, stuck = fault
+    x, y, z = x << 4, y << 4, 0
+    if x < 0:
+        x, y, z = -x, -y, 32768
+    for n in range(16):
+        up = y >= 0
+        if up:
+            x, y, z = x + (y >> n), y - (x >> n), z + model.CORDIC_ANGLES[n]
+        else:
+            x, y, z = x - (y >> n), y + (x >> n), z - model.CORDIC_ANGLES[n]
+        if n == iteration and up == side:
+            value = (x, y)[register] & 0x3FFFFF
+            value = value | 1 << bit if stuck else value & ~(1 << bit)
+            value = model.to_signed(value, 22)
+            x, y = (value, y) if register == 0 else (x, value)
+    return z & model.MASK16
+
+
+def test_graded_cordic_matches_model():
+    rng = np.random.default_rng(9)
+    x, y = rng.integers(-32768, 32768, (2, 2000))
+    phase = gen_cases.cordic_states(x, y)[-1][2] & model.MASK16
+    assert all(phase[k] == model.cordic_vectoring(int(x[k]), int(y[k])) for k in range(len(x)))
+
+    faults = [(n, register, side, bit, stuck) for n in range(16) for register in (0, 1) for side in (True, False)
+              for bit in range(gen_cases.CORDIC_BITS) for stuck in (0, 1)]
+    revealed = gen_cases.revealed_faults(x[:20], y[:20])
+    for row in rng.choice(len(faults), 300, replace=False):
+        for k in range(20):
+            changed = faulty_cordic(int(x[k]), int(y[k]), faults[row]) != phase[k]
+            assert revealed[row, k] == changed, (faults[row], x[k], y[k])
+
+
+def test_random_peak_range(random_snapshot):
+    _, _, engine = random_snapshot
+    magnitudes = [math.hypot(*record.estimate.peak) for record in engine.records]
+    assert min(magnitudes) < 1000 and max(magnitudes) > 10000
+
+
+def test_case_files_are_current(snapshot, random_snapshot):
+    texts = gen_cases.case_files(*snapshot) | gen_cases.random_case_files(*random_snapshot)
+    for name, text in texts.items():
         path = CASES_DIRECTORY / name
         assert path.is_file(), f"{path} is missing, run model/gen_cases.py"
         assert path.read_text() == text, f"{path} is stale, run model/gen_cases.py"

@@ -63,6 +63,7 @@ module trk_tb;
   localparam int  ACK_LIMIT       = 64;
   localparam real ENGINE_RESET_NS = 200.0;
   localparam real CFG_RESET_NS    = 100.0;
+  localparam real SHIFT_PERIOD_NS = 40.0;
 
   localparam int GAPS_NONE   = 0;
   localparam int GAPS_RANDOM = 1;
@@ -215,27 +216,39 @@ module trk_tb;
     end
   end
 
+  // A held cfg_clk stops low after its next falling edge.
+  logic cfg_clock_held = 1'b0;
+
   initial begin : cfg_clk_generator
     realtime next_edge;
     wait (configured);
     next_edge = cfg_phase_ns;
     forever begin
       #(next_edge - $realtime);
-      cfg_clk   = ~cfg_clk;
+      if (cfg_clk || !cfg_clock_held)
+        cfg_clk = ~cfg_clk;
       next_edge = next_edge + CFG_PERIOD_NS / 2.0;
     end
   end
+
+  // register port clock
+  logic port_clock;
+
+  assign port_clock = test_mode ? clk : cfg_clk;
 
   longint clk_cycle       = 0;
   longint done_rise_cycle = -1;
   logic   done_seen       = 1'b0;
   logic   run_started     = 1'b0;
   logic   run_open        = 1'b0;
+  event   window_sampled;
 
   always @(posedge clk)
     clk_cycle <= clk_cycle + 1;
 
   // run window seen from the host
+  // Waits for done resume on window_sampled rather than on the clk edge,
+  // because a wait woken by the same edge could read done_rise_cycle first.
   always @(posedge clk) begin
     #(STREAM_DRIVE_NS);
     if (done && !done_seen) begin
@@ -247,6 +260,7 @@ module trk_tb;
     done_seen = done;
     if (monitor_armed && rst_n && !run_open && s_axis_tready)
       fail("s_axis_tready high while no beat is expected");
+    -> window_sampled;
   end
 
   always @(negedge rst_n) begin
@@ -298,27 +312,32 @@ module trk_tb;
       case_data[base + i] = load_buffer[i];
   endtask
 
-  task automatic load_cases();
-    load_case_file("snapshot_stream.hex",        STREAM_BASE,                      STREAM_BEATS);
-    load_case_file("snapshot_setup.hex",         SETUP_BASE,                       CASE_CHANNELS * 5);
-    load_case_file("snapshot_state_block.hex",   STATE_BASE,                       CASE_CHANNELS * BLOCKS * 4);
-    load_case_file("snapshot_results_block.hex", RESULT_BASE,                      CASE_CHANNELS * BLOCKS * 4);
-    load_case_file("snapshot_samples.hex",       MEMORY_BASE,                      4 * MEMORY_WORDS);
-    load_case_file("snapshot_spectrum_a.hex",    MEMORY_BASE + 4 * MEMORY_WORDS,   MEMORY_WORDS);
-    load_case_file("snapshot_spectrum_b.hex",    MEMORY_BASE + 5 * MEMORY_WORDS,   MEMORY_WORDS);
-    load_case_file("snapshot_r4.hex",            R4_BASE,                          2);
+  // The snapshot set carries the R4 figures, the random set does not.
+  task automatic load_cases(input string case_set);
+    load_case_file({case_set, "_stream.hex"},        STREAM_BASE,                    STREAM_BEATS);
+    load_case_file({case_set, "_setup.hex"},         SETUP_BASE,                     CASE_CHANNELS * 5);
+    load_case_file({case_set, "_state_block.hex"},   STATE_BASE,                     CASE_CHANNELS * BLOCKS * 4);
+    load_case_file({case_set, "_results_block.hex"}, RESULT_BASE,                    CASE_CHANNELS * BLOCKS * 4);
+    load_case_file({case_set, "_samples.hex"},       MEMORY_BASE,                    4 * MEMORY_WORDS);
+    load_case_file({case_set, "_spectrum_a.hex"},    MEMORY_BASE + 4 * MEMORY_WORDS, MEMORY_WORDS);
+    load_case_file({case_set, "_spectrum_b.hex"},    MEMORY_BASE + 5 * MEMORY_WORDS, MEMORY_WORDS);
+    if (case_set == "snapshot")
+      load_case_file("snapshot_r4.hex", R4_BASE, 2);
   endtask
 
+  // Channel c of a run replays case channel c + case_base.
+  int case_base = 0;
+
   function automatic logic [31:0] case_setup(input int channel, input int word);
-    return case_data[SETUP_BASE + channel * 5 + word];
+    return case_data[SETUP_BASE + (channel + case_base) * 5 + word];
   endfunction
 
   function automatic logic [31:0] case_state(input int channel, input int block, input int word);
-    return case_data[STATE_BASE + (channel * BLOCKS + block) * 4 + word];
+    return case_data[STATE_BASE + ((channel + case_base) * BLOCKS + block) * 4 + word];
   endfunction
 
   function automatic logic [31:0] case_result(input int channel, input int block, input int field);
-    return case_data[RESULT_BASE + (channel * BLOCKS + block) * 4 + field];
+    return case_data[RESULT_BASE + ((channel + case_base) * BLOCKS + block) * 4 + field];
   endfunction
 
   function automatic logic [31:0] case_memory(input int memory, input int word);
@@ -452,12 +471,12 @@ module trk_tb;
       access      = $sformatf("%s of %s", direction(host_write), register_name(host_address));
 
       // idle port
-      @(posedge cfg_clk);
+      @(posedge port_clock);
       #(CFG_DRIVE_NS);
       cycles = 0;
       while ((!cfg_rst_n || cfg_ack) && cycles <= ACK_LIMIT) begin
         cycles++;
-        @(posedge cfg_clk);
+        @(posedge port_clock);
         #(CFG_DRIVE_NS);
       end
       if (cycles > ACK_LIMIT) begin
@@ -476,7 +495,7 @@ module trk_tb;
       // acknowledge, or the host's own reset
       cycles = 0;
       forever begin
-        @(posedge cfg_clk or negedge cfg_rst_n);
+        @(posedge port_clock or negedge cfg_rst_n);
         if (cfg_rst_n)
           #(CFG_DRIVE_NS);
         if (!cfg_rst_n) begin
@@ -487,7 +506,7 @@ module trk_tb;
         if (cfg_ack)
           break;
         if (cycles == ACK_LIMIT) begin
-          fail($sformatf("%s: no cfg_ack after %0d cfg_clk cycles", access, ACK_LIMIT));
+          fail($sformatf("%s: no cfg_ack after %0d cycles", access, ACK_LIMIT));
           host_result.aborted = 1'b1;
           break;
         end
@@ -504,7 +523,7 @@ module trk_tb;
       // acknowledge release
       cycles = 0;
       while (!host_result.aborted && cfg_ack && cfg_rst_n && cycles < ACK_LIMIT) begin
-        @(posedge cfg_clk or negedge cfg_rst_n);
+        @(posedge port_clock or negedge cfg_rst_n);
         #(CFG_DRIVE_NS);
         cycles++;
       end
@@ -555,7 +574,7 @@ module trk_tb;
 
   function automatic void expect_region(input int memory, input int channel);
     for (int word = channel * REGION_WORDS; word < (channel + 1) * REGION_WORDS; word++) begin
-      expected_memory[memory * MEMORY_WORDS + word] = case_memory(memory, word);
+      expected_memory[memory * MEMORY_WORDS + word] = case_memory(memory, word + case_base * REGION_WORDS);
       memory_known[memory * MEMORY_WORDS + word]    = 1'b1;
     end
   endfunction
@@ -836,7 +855,7 @@ module trk_tb;
 
         if (presenting) begin
           s_axis_tvalid = 1'b1;
-          s_axis_tdata  = case_data[STREAM_BASE + index % STREAM_BEATS];
+          s_axis_tdata  = case_data[STREAM_BASE + (index + case_base * BEATS_PER_CHANNEL) % STREAM_BEATS];
           s_axis_tlast  = (index % BEATS_PER_CHANNEL == BEATS_PER_CHANNEL - 1) ^ (index == replay_bad_beat);
         end
         else begin
@@ -898,8 +917,7 @@ module trk_tb;
     int cycles;
     cycles = 0;
     forever begin
-      @(posedge clk);
-      #(STREAM_DRIVE_NS);
+      @(window_sampled);
       if (done)
         break;
       cycles++;
@@ -1106,11 +1124,35 @@ module trk_tb;
     end
   endtask
 
+  // Shift mode runs the configuration domain on clk, with cfg_clk held still
+  // so that only an access clocked by clk can be answered.
   task automatic exercise_test_mode();
-    monitor_armed = 1'b0;
-    @(posedge clk);
+    real functional_period_ns;
+    int  word;
+
+    // shift mode
+    cfg_clock_held = 1'b1;
+    wait (!cfg_clk);
+    functional_period_ns = clk_period_ns;
+    clk_period_ns        = SHIFT_PERIOD_NS;
+
+    // Switching with both clocks low keeps the clock mux from adding an edge.
+    @(negedge clk);
     #(STREAM_DRIVE_NS);
     test_mode = 1'b1;
+
+    // accesses on clk
+    word = REGION_WORDS + random_below(REGION_WORDS);
+    expect_read(ID_ADDRESS, ID_VALUE);
+    expect_read(PARAMS_ADDRESS, 32'(num_channels));
+    expect_read(STATUS_ADDRESS, '0);
+    write_state(1, 0, random_word());
+    write_memory(4, word, random_word());
+    check_channel(1);
+    expect_read(window_address(4, word), expected_memory[4 * MEMORY_WORDS + word]);
+
+    // scan enable toggling
+    monitor_armed = 1'b0;
     repeat (40) begin
       @(posedge clk);
       #(STREAM_DRIVE_NS);
@@ -1121,9 +1163,13 @@ module trk_tb;
     rst_n     = 1'b0;
     cfg_rst_n = 1'b0;
     repeat (4) @(posedge clk);
+    @(negedge clk);
     #(STREAM_DRIVE_NS);
-    scan_en   = 1'b0;
-    test_mode = 1'b0;
+    scan_en        = 1'b0;
+    test_mode      = 1'b0;
+    clk_period_ns  = functional_period_ns;
+    cfg_clock_held = 1'b0;
+    @(posedge cfg_clk);
     #(CFG_RESET_NS);
     cfg_rst_n = 1'b1;
     #(ENGINE_RESET_NS);
@@ -1343,6 +1389,24 @@ module trk_tb;
     if (replay_accepted != 2 * BEATS_PER_CHANNEL)
       fail($sformatf("%0d of %0d beats accepted", replay_accepted, 2 * BEATS_PER_CHANNEL));
     check_run(2);
+  endtask
+
+  // ==========================================================================
+  // Test: random
+  // ==========================================================================
+
+  // Runs of up to NUM_CHANNELS channels replay every channel of the random set.
+  task automatic test_random();
+    int channels;
+
+    for (int base = 0; base < CASE_CHANNELS; base += num_channels) begin
+      case_base = base;
+      channels  = (CASE_CHANNELS - base < num_channels) ? CASE_CHANNELS - base : num_channels;
+      $display("random case channels %0d to %0d", base, base + channels - 1);
+      setup_channels(channels, 1'b1);
+      run_snapshot(channels, GAPS_RANDOM);
+      check_run(channels);
+    end
   endtask
 
   // ==========================================================================
@@ -1772,7 +1836,11 @@ module trk_tb;
   initial begin : watchdog
     real limit_us;
     wait (configured);
-    limit_us = (test_name == "workload") ? 2000.0 : 1500.0;
+    limit_us = 1500.0;
+    if (test_name == "workload")
+      limit_us = 2000.0;
+    if (test_name == "random")
+      limit_us = 3000.0;
     #(limit_us * 1000.0);
     fail($sformatf("watchdog expired after %0.0f us", limit_us));
     finish_run();
@@ -1793,7 +1861,7 @@ module trk_tb;
     forget_everything();
     configured = 1'b1;
 
-    load_cases();
+    load_cases(test_name == "random" ? "random" : "snapshot");
 
     // power-up reset
     #(300.0);
@@ -1824,6 +1892,7 @@ module trk_tb;
       "reset_cfg":    test_reset_cfg();
       "reset_both":   test_reset_both();
       "reset_phase":  test_reset_phase();
+      "random":       test_random();
       default:        fail("unknown test");
     endcase
 

@@ -33,6 +33,11 @@ module trk_tb_monitor (
 
   initial failures = 0;
 
+  // The configuration domain runs on clk while test_mode is high.
+  logic port_clock;
+
+  assign port_clock = test_mode ? clk : cfg_clk;
+
   function automatic void report(input string message);
     failures++;
     $display("BENCH FAIL %0.3f ns monitor: %s", $realtime, message);
@@ -49,7 +54,7 @@ module trk_tb_monitor (
   always @(posedge clk)
     clk_rise_time = $realtime;
 
-  always @(posedge cfg_clk)
+  always @(posedge port_clock)
     cfg_rise_time = $realtime;
 
   // --------------------------------------------------------------------------
@@ -66,7 +71,7 @@ module trk_tb_monitor (
 
   always @(cfg_ack)
     if (armed && $realtime != cfg_rise_time)
-      report($sformatf("cfg_ack changed %0.3f ns after a cfg_clk rising edge", $realtime - cfg_rise_time));
+      report($sformatf("cfg_ack changed %0.3f ns after a port clock rising edge", $realtime - cfg_rise_time));
 
   // --------------------------------------------------------------------------
   // Register port handshake
@@ -78,7 +83,7 @@ module trk_tb_monitor (
     if (armed && cfg_rst_n && !cfg_req)
       report("cfg_ack rose while cfg_req was low");
 
-  refused_data_zero : assert property (@(negedge cfg_clk) disable iff (!armed)
+  refused_data_zero : assert property (@(negedge port_clock) disable iff (!armed)
                                        cfg_ack && cfg_err |-> cfg_rdata == '0)
     else report($sformatf("cfg_rdata 0x%08h with cfg_err", cfg_rdata));
 
@@ -118,11 +123,11 @@ module trk_tb_monitor (
     cfg_reset_edges     = 0;
   end
 
-  always @(posedge cfg_clk)
+  always @(posedge port_clock)
     if (!cfg_rst_n && $realtime > cfg_reset_fall_time)
       cfg_reset_edges++;
 
-  always @(negedge cfg_clk)
+  always @(negedge port_clock)
     if (armed && !cfg_rst_n && cfg_reset_edges >= 2 && cfg_ack)
       report("cfg_ack high two cfg_clk cycles into the register port reset");
 
