@@ -32,13 +32,21 @@ Closed:
 - Specification, interface document and design review table (`doc/`).
 - Bit-exact Python reference model with 64 tests, and the generated snapshot cases (`model/`, `tests/cases/`).
 - Full-size RTL of every unit (`rtl/`) passing all twelve runs of the self-checking testbench (`tb/`) under
-  `signoff run --only lock,design,bench`, and the mutant bars (26 of 30, 14 of 20).
+  `signoff run --only lock,design,bench,coverage,mutants` at commit 283120b: 100% of lines and 280 of 281 branches,
+  30 of 30 mutants over all modules and 18 of 20 in control logic.
+- Four-state power-up simulation in Icarus (`make xprop`), which fails when a reset is withheld (`make xprop-bad`).
 - Constraints for the `func` and `shift` modes, the ORFS flow through detailed placement with the planned macro,
   pin and grid layout and scan flop replacement, and the floorplan check with its bad case.
 
 Open:
 - Scan chain stitching, clock tree, routing, GDS and the full sign-off run.
-- Six surviving mutants, listed in the mutant report; better tests are being added.
+- Two control mutants survive, and no test at the ports can reveal them. One holds the FFT's sample-memory read
+  request high, which only adds reads that nothing uses (the RTL's two-user assertion catches it, but mutants run
+  without assertions). The other forces the dispatcher's back-end idle test true, which never matters because the
+  back end finishes a block in 577 cycles and blocks arrive at least 1,024 cycles apart.
+- The uncovered branch is the saturation arm of the butterfly's twiddle product, which compressor data cannot reach.
+- The RTL's assertions are not gated by reset, so a simulation that starts from random flop values prints them in
+  the first cycles before the engine reset acts.
 - The placed cell count exceeds the 31,000 estimate at every allowed channel count (see `runs/channel_count.rst`).
 - Metal5 straps over the standard cells were left out of the grid (see the specification, section 8.4).
 
@@ -52,6 +60,8 @@ Python 3 with NumPy and pytest.
 |---|---|
 | `make test` | The test command of continuous integration: model tests, bench and mutants, flow through global placement, floorplan checks and `signoff run --early` |
 | `make bench` | `signoff run --only lock,design,bench` |
+| `make mutants` | the same with coverage and mutants |
+| `make xprop` | the four-state power-up simulation |
 | `make cases` | Regenerates `tests/cases/` from the model |
 | `make place` | Synthesis through detailed placement in `build/flow/` |
 | `make outline` | Sizes the outline from a new synthesis into `flow/outline.mk` |
