@@ -8,7 +8,7 @@ PYTHON   ?= python3
 SIGNOFF  ?= signoff
 JOBS     ?= 8
 
-.PHONY: all test model-test cases bench mutants ci-signoff clean
+.PHONY: all test signoff scan-checks-placed model-test cases bench mutants ci-signoff clean
 
 all: test
 
@@ -45,7 +45,28 @@ include flow/flow.mk
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-test: model-test xprop xprop-bad mutants place-gp check-floorplan check-floorplan-bad early
+scan-checks-placed: place-gp
+	$(MAKE) check-scan check-scan-bad scan-sim scan-sim-bad SCAN_ODB=3_3_place_gp.odb
+
+test: model-test xprop xprop-bad mutants place-gp check-floorplan check-floorplan-bad scan-checks-placed early
+
+# ------------------------------------------------------------------------------
+# Full rebuild and sign-off
+# ------------------------------------------------------------------------------
+
+# Every own check runs even when an earlier one fails, and the sign-off run
+# comes last; the target fails if any of them failed
+OWN_CHECKS = check-floorplan check-floorplan-bad \
+             check-scan check-scan-bad scan-sim scan-sim-bad \
+             check-clock check-clock-bad check-gds check-gds-bad check-regfile check-regfile-bad
+
+signoff: finish xprop xprop-bad
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check SCAN_ODB=6_final.odb || failed="$$failed $$check"; \
+	done; \
+	$(SIGNOFF) run signoff/trk.toml -j $(JOBS) --out build/signoff/trk || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 clean:
 	rm -rf build/*

@@ -73,6 +73,26 @@ set_output_delay -clock cfg_clk -max 9.0 $register_outputs
 set_output_delay -clock cfg_clk -min 0.0 $register_outputs
 
 # ============================================================================
+# Scan ports
+# ============================================================================
+
+# scan_in reaches only the scan data pins of the chain heads, which scan_en
+# at 0 keeps out of the flops, but Liberty keeps their checks. It has no
+# budget here, so its paths are bounded to one clk period. scan_out is held
+# low by test_mode.
+set_max_delay 8.503 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+
+# ============================================================================
+# Register read (clk)
+# ============================================================================
+
+# The register port's read value is captured in stage 2 of the access, and the
+# address that selects it is loaded only when the stage register is empty, so
+# it has been stable for at least two cycles (RTL assertion in trk_regs)
+set_multicycle_path 2 -setup -from [get_cells {u_regs.address*}] -to [get_cells {u_regs.register_value*}]
+set_multicycle_path 1 -hold  -from [get_cells {u_regs.address*}] -to [get_cells {u_regs.register_value*}]
+
+# ============================================================================
 # Asynchronous resets
 # ============================================================================
 

@@ -78,6 +78,42 @@ export GPL_TIMING_DRIVEN = 0
 export PLACE_DENSITY     = 0.60
 export POST_RESIZE_TCL   = $(TRK_FLOW)/repair_placed.tcl
 
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TRK_FLOW)/scan_stitch.tcl
+
+# ==============================================================================
+# Clock tree
+# ==============================================================================
+
+# The root buffer, the trunk, the gate copies and the SRAM clock pins are
+# handled around the tree builder, and timing is repaired once the SDC has
+# been read again with the tree built
+export PRE_CTS_TCL            = $(TRK_FLOW)/clock_prepare.tcl
+export POST_CTS_TCL           = $(TRK_FLOW)/clock_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TRK_CTS_SDC            = $(TRK_FLOW)/trk_flow.sdc
+
+# Leaves of at most 8 sinks, since the kit's fanout limit of 8 holds on clock
+# nets too. Only the trunk's end and the configuration clock get a tree, as
+# the gate copies drive their flops directly. The tree gets no non-default
+# rule, which can stop the repair after it (ODB-0445).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -sink_clustering_size 8 -distance_between_buffers 200 \
+                  -macro_clustering_size 8 -macro_clustering_max_diameter 100 \
+                  -apply_ndr none -clk_nets {clock_tree cfg_domain_clk}
+
+# ==============================================================================
+# Routing
+# ==============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL = $(TRK_FLOW)/route_layers.tcl
+
+# ==============================================================================
+# Finishing
+# ==============================================================================
+
+# Decap cells break M1.b in the kit's deck
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
 # ==============================================================================
 # Repair
 # ==============================================================================

@@ -391,6 +391,14 @@ module trk_regs
     register_value <= register_data;
   end
 
+  // The SDC gives the register read two cycles. The address is loaded only by
+  // access_start, so a load while stage 0 or 1 is busy would leave the next
+  // value capture less than two cycles after it.
+  always_ff @(posedge clk) begin
+    assert (!(access_start && (access_stage[0] || access_stage[1])))
+      else $error("register read address loaded within two cycles of its capture");
+  end
+
   // Writes and refused accesses return 0
   always_comb begin
     read_value = '0;

@@ -6,10 +6,13 @@
 include = "signoff/trk.limits.toml"
 design  = "design.json"
 
+[vars]
+results = "build/flow/results/ihp-sg13g2/trk/base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/trk/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/trk/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/trk/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb   = "$results/6_final.odb"
+gds   = "$results/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -39,6 +42,11 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch between the clk and configuration-domain parts of scan chain 0"
 
 # ------------------------------------------------------------------------------
 # Crossings

@@ -1,0 +1,185 @@
+# ------------------------------------------------------------------------------
+# clock_prepare.tcl
+# Clock network set up for the tree builder
+# ------------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# SRAM clock pins off the tree
+# The tree builder would put the macros on a shallow tree of their own and
+# clock them about 2 ns before their registers. Their pins are left open here
+# and hung on the register tree by clock_finish.tcl.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set clock_pin [$inst findITerm A_CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+        error "clock_prepare: [$inst getName] has no connected A_CLK"
+    }
+    $clock_pin disconnect
+    puts "clock_prepare: [$inst getName]/A_CLK taken off the tree"
+}
+
+# Clock gates split and placed beside their flops
+# Each gate is copied until every copy clocks at most four flops within 40 um
+# (width plus height), which it drives directly. A gate then stays one light
+# stage ahead of its flops, and its output slew stays under 150 ps at the
+# typical corner. Eight flops, or a wide group, on the weak gate cell would
+# break that limit.
+proc split_sinks {sinks span} {
+    set count [llength $sinks]
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$count == 1 || ($count <= 4 && $width + $height <= $span)} {
+        return [list $sinks]
+    }
+    set axis   [expr {$width >= $height ? 1 : 2}]
+    set groups [expr {max(2, ($count + 3) / 4)}]
+    set first  [expr {max(1, round(double($count) * ($groups / 2) / $groups))}]
+    set sorted [lsort -real -index $axis $sinks]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$first - 1}]] $span] \
+                   [split_sinks [lrange $sorted $first end] $span]]
+}
+
+proc place_beside {inst sinks} {
+    set x 0
+    set y 0
+    foreach sink $sinks {
+        set x [expr {$x + [lindex $sink 1]}]
+        set y [expr {$y + [lindex $sink 2]}]
+    }
+    $inst setLocation [expr {round($x / [llength $sinks])}] [expr {round($y / [llength $sinks])}]
+    $inst setPlacementStatus PLACED
+}
+
+set gates [lmap cell [get_cells -hierarchical -filter "is_clock_gate == 1"] {sta::sta_to_db_inst $cell}]
+if {![llength $gates]} {
+    error "clock_prepare: no clock gates found"
+}
+
+set copies 0
+foreach gate $gates {
+    set master  [$gate getMaster]
+    set out_pin [$gate getFirstOutput]
+    set out_net [$out_pin getNet]
+    set sinks {}
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend sinks [list $iterm $x $y]
+        }
+    }
+    if {![llength $sinks]} {
+        continue
+    }
+    set groups [split_sinks $sinks [expr {40 * $dbu}]]
+    place_beside $gate [lindex $groups 0]
+
+    set index 0
+    foreach group [lrange $groups 1 end] {
+        incr index
+        set name [$gate getName]_copy$index
+        set copy [odb::dbInst_create $block $master $name]
+        foreach iterm [$gate getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+            }
+        }
+        set net [odb::dbNet_create $block [$out_net getName]_copy$index]
+        $net setSigType CLOCK
+        [$copy findITerm [[$out_pin getMTerm] getName]] connect $net
+        foreach sink $group {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        place_beside $copy $group
+        incr copies
+    }
+}
+global_connect
+puts "clock_prepare: [llength $gates] clock gates, $copies copies added"
+
+# Root buffer beside the clk pin, and the trunk
+# The trunk runs north along the west strip to the middle of the band, then
+# east along the band towards the centre of the clock sinks, with a repeater
+# every 250 um. The tree builder hangs its H-tree below the last repeater and
+# moves that repeater to the tree's centre.
+set clock_port [$block findBTerm clk]
+set pin_box    [[lindex [$clock_port getBPins] 0] getBBox]
+set core       [$block getCoreArea]
+set root_x [expr {double([$core xMin]) / $dbu + 2.0}]
+set root_y [expr {double([$pin_box yMin]) / $dbu}]
+
+set sink_x     0.0
+set sink_count 0
+foreach iterm [[$clock_port getNet] getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    set sink_x [expr {$sink_x + $x}]
+    incr sink_count
+}
+set centre_x [expr {$sink_x / $sink_count / $dbu}]
+
+set south_top    [$core yMin]
+set north_bottom [$core yMax]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMin] == [$core yMin]} {
+        set south_top [expr {max($south_top, [$box yMax])}]
+    } else {
+        set north_bottom [expr {min($north_bottom, [$box yMin])}]
+    }
+}
+set band_y [expr {($south_top + $north_bottom) / 2.0 / $dbu}]
+
+set north_leg [expr {$band_y - $root_y}]
+set length    [expr {$north_leg + $centre_x - $root_x}]
+set waypoints {}
+for {set distance 0.0} {$distance < $length} {set distance [expr {$distance + 250.0}]} {
+    if {$distance <= $north_leg} {
+        lappend waypoints [list $root_x [expr {$root_y + $distance}]]
+    } else {
+        lappend waypoints [list [expr {$root_x + $distance - $north_leg}] $band_y]
+    }
+}
+if {$length - $distance + 250.0 < 125.0} {
+    set waypoints [lrange $waypoints 0 end-1]
+}
+lappend waypoints [list $centre_x $band_y]
+
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+set clock_net     [$clock_port getNet]
+set sinks         [$clock_net getITerms]
+set index 0
+foreach point $waypoints {
+    set name   [expr {$index ? "clock_trunk$index" : "clock_root"}]
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    lassign $point x y
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $clock_net
+    set clock_net [odb::dbNet_create $block clock_trunk$index]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm X] connect $clock_net
+    incr index
+}
+$clock_net rename clock_tree
+foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $clock_net
+}
+global_connect
+
+# Legal places for the new cells
+# The tree builder files its sinks by location and drops one of two sinks on
+# the same spot, which left two gate copies without a clock.
+detailed_placement
+puts [format "clock_prepare: root buffer at (%.1f, %.1f), %d trunk repeaters to (%.1f, %.1f)" \
+    $root_x $root_y [expr {$index - 1}] $centre_x $band_y]

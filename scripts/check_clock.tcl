@@ -1,0 +1,173 @@
+# ------------------------------------------------------------------------------
+# check_clock.tcl
+# Clock insertion delay and skew at one corner
+# ------------------------------------------------------------------------------
+
+set insertion_cap    2.7
+set skew_cap         0.6
+set insertion_target 2.4
+set skew_target      0.45
+set clock_name       clk
+
+set corner   $::env(CLOCK_CORNER)
+set odb_name [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "6_final.odb"}]
+set failures {}
+
+proc fail {message} {
+    lappend ::failures $message
+}
+
+# ==============================================================================
+# Layout, corner and constraints
+# ==============================================================================
+
+# One corner a session, as sign-off reads it
+set library_key [string toupper $corner]_LIB_FILES
+if {![info exists ::env($library_key)]} {
+    error "check_clock: no libraries for corner $corner"
+}
+foreach library $::env($library_key) {
+    read_liberty $library
+}
+read_db [file join $::env(RESULTS_DIR) $odb_name]
+
+if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
+    puts "check_clock: applying [file tail $::env(CHECK_CASE)]"
+    source $::env(CHECK_CASE)
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(TRK_FUNC_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+
+# ==============================================================================
+# Parasitics
+# ==============================================================================
+
+# A routed layout is extracted, taking the final SPEF where the flow wrote one
+# after the database, and a layout with global routes or placement only is
+# estimated
+set block  [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+set stage    [file rootname $odb_name]
+set odb_file [file join $::env(RESULTS_DIR) $odb_name]
+set spef     [file join $::env(RESULTS_DIR) $stage.spef]
+if {$routed && [file exists $spef] && [file mtime $spef] >= [file mtime $odb_file]} {
+    read_spef $spef
+    set parasitics "extracted, [file tail $spef]"
+} elseif {$routed} {
+    set spef [file join $::env(OBJECTS_DIR) check_clock_$stage.spef]
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    read_spef $spef
+    set parasitics "extracted"
+} elseif {[grt::have_routes]} {
+    estimate_parasitics -global_routing
+    set parasitics "global route"
+} else {
+    estimate_parasitics -placement
+    set parasitics "placement"
+}
+
+# ==============================================================================
+# Sinks
+# ==============================================================================
+
+set groups [dict create flops {} gates {} srams {}]
+
+foreach pin [all_registers -rise_clock $clock_name -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+        dict lappend groups srams $pin
+    } else {
+        dict lappend groups flops $pin
+    }
+}
+
+# Clock gate inputs reached by this clock. The copies of a gate all count.
+foreach gate [get_cells -hierarchical -filter "is_clock_gate == 1"] {
+    foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
+        if {[get_property $pin is_clock] && [lsearch -exact [lmap found [get_property $pin clocks] {get_name $found}] $clock_name] >= 0} {
+            dict lappend groups gates $pin
+        }
+    }
+}
+
+# Every macro clock pin must be among the sinks, or the macro is not clocked
+set macro_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        incr macro_count
+    }
+}
+if {[llength [dict get $groups srams]] != $macro_count} {
+    fail "[llength [dict get $groups srams]] of $macro_count SRAM clock pins are on $clock_name"
+}
+if {![llength [dict get $groups flops]]} {
+    fail "no flop is clocked by $clock_name"
+}
+
+# ==============================================================================
+# Arrivals
+# ==============================================================================
+
+set earliest {}
+set latest   {}
+set slowest  {}
+puts [format "check_clock: %s, %s corner, %s parasitics" $odb_name $corner $parasitics]
+puts [format "check_clock: %-6s %6s %9s %9s %9s" sinks count "min (ns)" "max (ns)" "slew (ns)"]
+dict for {kind pins} $groups {
+    if {![llength $pins]} {
+        puts [format "check_clock: %-6s %6d" $kind 0]
+        continue
+    }
+    set arrivals {}
+    set slews    {}
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+            fail "no clock arrival at [get_full_name $pin]"
+            continue
+        }
+        lappend arrivals [list $arrival [get_full_name $pin]]
+        lappend slews [get_property $pin slew_max_rise]
+    }
+    set arrivals [lsort -real -index 0 $arrivals]
+    puts [format "check_clock: %-6s %6d %9.3f %9.3f %9.3f" $kind [llength $pins] \
+        [lindex $arrivals 0 0] [lindex $arrivals end 0] [tcl::mathfunc::max {*}$slews]]
+    lappend earliest [lindex $arrivals 0]
+    lappend latest   [lindex $arrivals end]
+}
+
+set earliest  [lindex [lsort -real -index 0 $earliest] 0]
+set latest    [lindex [lsort -real -index 0 $latest] end]
+set insertion [lindex $latest 0]
+set skew      [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+
+puts [format "check_clock: %s insertion %.3f ns (cap %.1f, target %.1f) at %s" \
+    $corner $insertion $insertion_cap $insertion_target [lindex $latest 1]]
+puts [format "check_clock: %s skew %.3f ns (cap %.2f, target %.2f) from %s" \
+    $corner $skew $skew_cap $skew_target [lindex $earliest 1]]
+
+if {$insertion > $insertion_cap} {
+    fail [format "insertion %.3f ns over the cap of %.1f ns" $insertion $insertion_cap]
+}
+if {$skew > $skew_cap} {
+    fail [format "skew %.3f ns over the cap of %.2f ns" $skew $skew_cap]
+}
+
+if {[llength $failures]} {
+    foreach failure $failures {
+        puts "check_clock: FAIL $failure"
+    }
+    exit 1
+}
+puts "check_clock: PASS"
