@@ -383,7 +383,10 @@ shift   1               free         scan shift and capture, ``clk`` at 40 ns (2
 In ``shift`` mode ``scan_en`` is left free, so the capture cycle (``scan_en`` low) is timed as well as the shift.
 The scan outputs are ``scan_in`` ANDed with ``test_mode`` in the RTL, so they are held low in ``func``. Scan
 replacement and stitching add the eight chains between each ``scan_in`` and its AND gate. The chains are balanced
-within 10%, stitched by placement, and no chain ends on the first stage of a synchronizer.
+within 10%, stitched by placement, and no chain ends on the first stage of a synchronizer. The placed flops are cut
+into eight regions of equal count and each region is walked in a serpentine. The flops of the configuration domain
+close chain 0 behind one lockup latch (sg13g2_dllrq_1, open while the launching clock is low), because the flow
+repairs no hold on paths into that domain from ``clk``.
 
 8 Floorplan
 ===========
@@ -459,3 +462,8 @@ CORDIC              one stage per cycle
 
 The input delays have a minimum of 0, so the stream and register port inputs need hold repair equal to their
 clock's insertion delay at the fast corner.
+
+The register port's read value is a two-cycle path. Its address is loaded only when the access stage register is
+empty, and the value is captured two stages later, so the functional SDC gives the paths from the held address to
+the value register two cycles. An assertion in ``trk_regs`` fails if the address is loaded while either of the two
+preceding stages is busy.

@@ -165,7 +165,7 @@ foreach point $waypoints {
     $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $clock_net
-    set clock_net [odb::dbNet_create $block clock_trunk$index]
+    set clock_net [odb::dbNet_create $block clock_trunk_net$index]
     $clock_net setSigType CLOCK
     [$buffer findITerm X] connect $clock_net
     incr index
