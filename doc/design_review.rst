@@ -117,6 +117,6 @@ The testbench covers (R1 to R6, R10, R12 and R13) ran and passed in ``signoff ru
 commit 450a732, with the RTL assertion of R1 active in every run. The model tests of R4, R9 and R13 ran and passed
 at the same commit. The floorplan check of R8 ran and passed in run place-6. The clock measurement of R7 ran on
 the clock-tree database of run full-1 and passed at both corners, with the SRAM clock pins inside the skew. The
-``shift`` timing of R11 ran in run full-1: the scan and crossing paths meet hold, but the reset inputs miss hold
-and removal by up to 2.10 ns, because the flow does not yet repair hold with the ``shift`` constraints. That miss
-is listed in the pending list.
+``shift`` timing of R11 ran in run full-1, before the chains were stitched: input ports (the resets and the
+register port inputs, with their minimum delay of 0) miss hold and removal by up to 2.10 ns, because the flow does
+not yet repair hold with the ``shift`` constraints. That miss is listed in the pending list.

@@ -127,7 +127,7 @@ estimate_parasitics -placement
 
 # Delay cells in front of every endpoint short of hold, one round at a time
 proc mend_hold {args} {
-    for {set round 1} {$round <= 8} {incr round} {
+    for {set round 1} {1} {incr round} {
         set pins {}
         foreach path_end [find_timing_paths {*}$args -path_delay min -group_path_count 100000 \
                               -endpoint_path_count 1 -slack_max $::env(HOLD_SLACK_MARGIN)] {
@@ -135,6 +135,10 @@ proc mend_hold {args} {
         }
         puts "clock_finish: hold round $round, [llength $pins] endpoints short"
         if {![llength $pins]} {
+            return
+        }
+        if {$round > 8} {
+            puts "clock_finish: WARNING [llength $pins] endpoints still short of hold after 8 rounds"
             return
         }
         foreach pin $pins {
@@ -146,11 +150,20 @@ proc mend_hold {args} {
 # Repair at both corners
 # The inputs have a minimum delay of 0, so their paths must cover the whole
 # insertion delay of their clock at the slow corner. repair_timing stalls on
-# them (RSZ-0064) and then runs on for a long time, so they get their delay
-# cells first, and any endpoint that it leaves short is mended after it.
+# the data inputs (RSZ-0064) and then runs on for a long time, so they get
+# their delay cells first. scan_en is left to repair_timing, which shares a
+# few buffers on its tree where a cell at each of its 800 short endpoints
+# would be needed here. Any endpoint that it leaves short is mended after it.
 repair_design_helper
 repair_timing_helper -setup
-mend_hold -from [all_inputs]
+
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+    if {[get_name $port] ne "scan_en"} {
+        lappend data_inputs $port
+    }
+}
+mend_hold -from $data_inputs
 repair_timing_helper -hold
 mend_hold
 detailed_placement

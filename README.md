@@ -18,7 +18,7 @@ full-1 ended SIGNOFF FAIL, and every miss stands in `signoff/pending`.
 | Core clock, setup at slow | 8.503 ns (117.6 MHz) | WNS -0.41 ns on the register read path, now a two-cycle path | full-1 |
 | Placed timing within 5% of the period | WNS -0.43 ns or better | -0.06 ns | place-6 |
 | Hold, func | met at every corner | +0.004 ns at fast | full-1 |
-| Hold and removal, shift | met at every corner | -2.10 ns on `cfg_rst_n` at slow | full-1 |
+| Hold and removal, shift | met at every corner | -2.10 ns on `cfg_rst_n` at slow, and other input ports | full-1 |
 | Phase loop slack | reported at both corners | +0.054 ns setup at slow, +0.319 ns hold at fast (placement parasitics) | full-1 |
 | SRAM read slack | reported | +0.24 ns (worst of six, placement) | place-6 |
 | Clock insertion and skew | 2.7 ns and 0.6 ns caps | 2.34 ns and 0.48 ns at slow, 1.26 and 0.33 ns at fast | full-1, after the tree |
