@@ -86,9 +86,9 @@ foreach macro $macros {
     if {[llength [$parent getITerms]] > 8} {
         error "clock_finish: leaf net $leaf_name and its parent [$parent getName] are both full"
     }
-    set name   [$macro getName]_clock
-    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] [string map {. _} $name]]
-    set net    [odb::dbNet_create $block [string map {. _} $name]]
+    set name   [string map {. _} [$macro getName]]
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] ${name}_clock_buffer]
+    set net    [odb::dbNet_create $block ${name}_clock_net]
     $net setSigType CLOCK
     [$buffer findITerm [[$input_pin getMTerm] getName]] connect $parent
     [$buffer getFirstOutput] connect $net

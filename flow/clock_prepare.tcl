@@ -45,6 +45,19 @@ proc split_sinks {sinks span} {
                    [split_sinks [lrange $sorted $first end] $span]]
 }
 
+# Net ahead of any repeaters, so that the copies' enables get a buffer tree
+# of their own rather than a chain below one leaf of the scan_en tree
+proc unbuffered_net {net} {
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        set cell [get_lib_cells */[[[$driver getInst] getMaster] getName]]
+        if {![get_property $cell is_buffer]} {
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $net
+}
+
 proc place_beside {inst sinks} {
     set x 0
     set y 0
@@ -86,7 +99,7 @@ foreach gate $gates {
         set copy [odb::dbInst_create $block $master $name]
         foreach iterm [$gate getITerms] {
             if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+                [$copy findITerm [[$iterm getMTerm] getName]] connect [unbuffered_net [$iterm getNet]]
             }
         }
         set net [odb::dbNet_create $block [$out_net getName]_copy$index]
@@ -108,7 +121,9 @@ puts "clock_prepare: [llength $gates] clock gates, $copies copies added"
 # The trunk runs north along the west strip to the middle of the band, then
 # east along the band towards the centre of the clock sinks, with a repeater
 # every 250 um. The tree builder hangs its H-tree below the last repeater and
-# moves that repeater to the tree's centre.
+# moves that repeater to the tree's centre. Cells and nets take different
+# names, since a SPEF reader takes a net node such as clock_trunk1:36 for a
+# pin of an instance of the same name.
 set clock_port [$block findBTerm clk]
 set pin_box    [[lindex [$clock_port getBPins] 0] getBBox]
 set core       [$block getCoreArea]
@@ -159,7 +174,7 @@ set clock_net     [$clock_port getNet]
 set sinks         [$clock_net getITerms]
 set index 0
 foreach point $waypoints {
-    set name   [expr {$index ? "clock_trunk$index" : "clock_root"}]
+    set name   [expr {$index ? "clock_repeater$index" : "clock_root"}]
     set buffer [odb::dbInst_create $block $buffer_master $name]
     lassign $point x y
     $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]

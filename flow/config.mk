@@ -92,6 +92,11 @@ export POST_CTS_TCL           = $(TRK_FLOW)/clock_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TRK_CTS_SDC            = $(TRK_FLOW)/trk_flow.sdc
 
+# Sign-off extracts the slow corner with maximum RC, about 11% above the
+# flow's extraction, so repair keeps a fifth of the slew and load limits free
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
+
 # Leaves of at most 8 sinks, since the kit's fanout limit of 8 holds on clock
 # nets too. Only the trunk's end and the configuration clock get a tree, as
 # the gate copies drive their flops directly. The tree gets no non-default

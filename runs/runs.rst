@@ -14,11 +14,13 @@ trial-7        e9cf698  3_place      not read    not read    not run    not run 
 trial-6        e9cf698  3_place      not read    not read    not run    not run   not run    35,811 cells
 place-6        450a732  3_place      -0.06       -0.11       not run    not run   not run    35,849 cells, 562,419
 full-1         38adc90  6_final      -0.41       -2.74       -2.10      0         0          40,033 cells, 672,114
+full-2         38adc90  6_final      -0.33       -1.74       -2.13      0         0          41,802 cells, 693,072
 =============  =======  ===========  ==========  ==========  =========  ========  =========  ==========================
 
 Records:
 
 * *Channel count* (runs trial-8, trial-7 and trial-6) in ``channel_count.rst``.
 * *Trial placement* (run place-6) in ``trial_placement.rst``.
+* *Second sign-off* (runs full-2 and full-2b) in ``second_signoff.rst``.
 * *First sign-off* (run full-1) in ``first_signoff.rst``. Its slack is from ``signoff`` on the extracted layout with
   propagated clocks, and its hold figure is the ``shift`` mode's.

@@ -61,7 +61,7 @@ image = np.full((height, WIDTH, 3), 255, dtype=np.uint8)
 # Macros first, cells on top
 instances = sorted(block.getInsts(), key=lambda inst: not inst.getMaster().isBlock())
 for inst in instances:
-    if not inst.isPlaced():
+    if not inst.isPlaced() or inst.getMaster().getName().startswith(("sg13g2_fill", "sg13g2_decap")):
         continue
     box = inst.getBBox()
     x0 = int((box.xMin() - die.xMin()) * scale)

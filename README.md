@@ -5,32 +5,34 @@ Zarzis-TRK is the snapshot tracking engine of a GNSS asset-tracker receiver. It 
 them with a 64-point zoom FFT, estimates the peak's frequency and phase and adds the four blocks coherently. It is
 hardened flat as the block `trk` on IHP SG13G2 at 117.6 MHz with six 512x32 SRAMs and six channels.
 
-![Placement of run place-6](runs/placement.png)
+![Routed layout of run full-2, without fill](runs/final_layout.png)
 
 ## Targets and results
 
-Placement figures come from commit 450a732 (run place-6) and layout figures from the first complete sign-off run
-(run full-1, commit 38adc90 before scan stitching), both recorded in `runs/`. The block is **not signed off**: run
-full-1 ended SIGNOFF FAIL, and every miss stands in `signoff/pending`.
+Placement figures come from commit 450a732 (run place-6) and layout figures from the second complete sign-off run
+(runs full-2 and full-2b, layout of commit 38adc90 with the clock nets renamed on a copy), recorded in `runs/`. The
+block is **not signed off**: run full-2 ended SIGNOFF FAIL, and every miss that remains stands in
+`signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow | 8.503 ns (117.6 MHz) | WNS -0.41 ns on the register read path, now a two-cycle path | full-1 |
+| Core clock, setup at slow | 8.503 ns (117.6 MHz) | WNS -0.33 ns on 7 FFT endpoints | full-2 |
 | Placed timing within 5% of the period | WNS -0.43 ns or better | -0.06 ns | place-6 |
-| Hold, func | met at every corner | +0.004 ns at fast | full-1 |
-| Hold and removal, shift | met at every corner | -2.10 ns on `cfg_rst_n` at slow, and other input ports | full-1 |
-| Phase loop slack | reported at both corners | +0.054 ns setup at slow, +0.319 ns hold at fast (placement parasitics) | full-1 |
+| Hold, func | met at every corner | -0.0003 ns on one SRAM input at fast | full-2 |
+| Hold and removal, shift | met at every corner | -2.13 ns on `cfg_rst_n` at slow, and other input ports | full-2 |
+| Phase loop slack | reported at both corners | +0.434 ns setup at slow, +5.123 ns at fast, +0.317 ns hold at fast | full-2 |
 | SRAM read slack | reported | +0.24 ns (worst of six, placement) | place-6 |
-| Clock insertion and skew | 2.7 ns and 0.6 ns caps | 2.34 ns and 0.48 ns at slow, 1.26 and 0.33 ns at fast | full-1, after the tree |
+| Clock insertion and skew | 2.7 ns and 0.6 ns caps | 1.92 ns and 0.444 ns at slow, 0.90 ns and 0.223 ns at fast | full-2 |
 | Snapshot throughput, eight channels | under 34,000 cycles | 33,357 cycles | testbench at eight channels, commit e9cf698 |
 | Snapshot throughput, six channels (built) | under 34,000 cycles | 25,165 cycles | every bench run since 450a732 |
-| Size | about 31,000 placed cells | 40,033 placed cells | full-1 |
+| Size | about 31,000 placed cells | 41,802 placed cells | full-2 |
 | Outline | 1.3:1 at 53% starting utilization | 1,502.88 x 1,156.68 um core, 1.2993, 52.99% | place-6 |
 | Pins | west edge, `clk` at the south-west corner | `make check-floorplan` passes | place-6 |
-| Layers | Metal1 to TopMetal1, none on TopMetal2 | no TopMetal2 wire; `make check-gds` passes | full-1 |
-| DRC, LVS, antennas, routing | clean | clean (SRAMs as black boxes, density not checked) | full-1 |
-| Scan | eight chains within 10% | 555 to 556 flops, shift simulation passes | `make scan-checks-placed` at 38adc90 |
-| IR drop | 3% per rail | not measured: power did not run | full-1 |
+| Layers | Metal1 to TopMetal1, none on TopMetal2 | no TopMetal2 wire; `make check-gds` passes | full-2 |
+| DRC, LVS, antennas, routing | clean | clean (SRAMs as black boxes, density not checked) | full-2 |
+| Scan | eight chains within 10% | 555 to 556 flops; shift simulation passes on the final netlist | full-2 |
+| Static IR drop | 3% per rail | 0.04% at 34.3 mW | full-2b |
+| Register file | area reported | 2,168 cells, 73,839 um2 | full-2 |
 
 ## State
 
@@ -47,9 +49,10 @@ Closed:
   bad case that it must fail.
 
 Open:
-- The sign-off misses listed in `signoff/pending`: the netlist naming fault that stopped the netlist-based checks
-  (fixed in the flow, not yet rerun), shift-mode hold on the reset inputs, one slew and two load limits, and the
-  record file.
+- The sign-off misses listed in `signoff/pending`: the RTL comparison (441 registers that synthesis moved), func
+  setup on seven FFT endpoints and one 0.3 ps hold miss, shift-mode hold on the input ports, one slew and one SRAM
+  output load limit. The clock nets of run full-2 were renamed on a copy before the netlist checks; the scripts now
+  name them apart, and that has not been rebuilt yet.
 - The RTL is not frozen.
 - Two control mutants survive, and no test at the ports can reveal them. One holds the FFT's sample-memory read
   request high, which only adds reads that nothing uses (the RTL's two-user assertion catches it, but mutants run
