@@ -166,6 +166,46 @@ foreach port [all_inputs -no_clocks] {
 mend_hold -from $data_inputs
 repair_timing_helper -hold
 mend_hold
+
+# Shift mode hold at the inputs
+# In shift mode every input is timed against clk, which reaches the
+# configuration domain through the clock mux about 2.5 ns after its pin at the
+# slow corner. The flow's SDC is functional, so the shift SDC is read over it
+# for this mending alone. The arcs, exceptions and clk port delays that the
+# two would leave behind are then removed, and the flow's SDC is read again.
+set test_muxes {}
+set nets [list [[$block findBTerm test_mode] getNet]]
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        if {[[$iterm getMTerm] getName] eq "S"} {
+            lappend test_muxes [get_cells [$inst getName]]
+        } elseif {[get_property [lindex [get_lib_cells */[[$inst getMaster] getName]] 0] is_buffer]} {
+            lappend nets [[$inst getFirstOutput] getNet]
+        }
+    }
+}
+if {![llength $test_muxes]} {
+    error "clock_finish: test_mode selects no mux"
+}
+
+read_sdc $::env(TRK_SHIFT_SDC)
+unset_disable_timing -from A1 -to X $test_muxes
+unset_path_exceptions -hold -from [get_ports {rst_n cfg_rst_n}]
+unset_path_exceptions -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_propagated_clock [all_clocks]
+mend_hold -from [all_inputs -no_clocks]
+
+unset_input_delay -clock [get_clocks clk] [all_inputs]
+unset_output_delay -clock [get_clocks clk] [all_outputs]
+unset_disable_timing -from A0 -to X $test_muxes
+read_sdc $::env(TRK_CTS_SDC)
+set_propagated_clock [all_clocks]
 detailed_placement
 check_placement -verbose
 

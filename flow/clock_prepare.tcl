@@ -49,7 +49,7 @@ proc split_sinks {sinks span} {
 # of their own rather than a chain below one leaf of the scan_en tree
 proc unbuffered_net {net} {
     while {[set driver [$net getFirstOutput]] ne "NULL"} {
-        set cell [get_lib_cells */[[[$driver getInst] getMaster] getName]]
+        set cell [lindex [get_lib_cells */[[[$driver getInst] getMaster] getName]] 0]
         if {![get_property $cell is_buffer]} {
             break
         }

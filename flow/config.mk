@@ -92,10 +92,13 @@ export POST_CTS_TCL           = $(TRK_FLOW)/clock_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TRK_CTS_SDC            = $(TRK_FLOW)/trk_flow.sdc
 
-# Sign-off extracts the slow corner with maximum RC, about 11% above the
-# flow's extraction, so repair keeps a fifth of the slew and load limits free
-export SLEW_MARGIN = 20
-export CAP_MARGIN  = 20
+# Sign-off extracts the slow corner with 12% more capacitance than the flow's
+# extraction, and weak cells on long nets then slow down far more than that.
+# Repair keeps 40% of the slew and load limits free and 0.5 ns of setup slack,
+# which covers the losses from repair at global routing to sign-off.
+export SLEW_MARGIN        = 40
+export CAP_MARGIN         = 40
+export SETUP_SLACK_MARGIN = 0.5
 
 # Leaves of at most 8 sinks, since the kit's fanout limit of 8 holds on clock
 # nets too. Only the trunk's end and the configuration clock get a tree, as
