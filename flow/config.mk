@@ -51,6 +51,10 @@ export SYNTH_HIERARCHICAL     = 0
 export ABC_AREA               = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8503
 
+# Inferred memories are mapped to flip-flops before synthesis, so that each
+# register keeps its RTL name and place
+export SYNTH_CANONICALIZE_TCL = $(TRK_FLOW)/map_memories.tcl
+
 # ==============================================================================
 # Floorplan
 # ==============================================================================

@@ -24,7 +24,8 @@ ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(TRK_ROOT)/$(1) RUN_LOG_NAME_STEM=$(2)
 
 # ORFS redoes a stage whose own inputs are newer than its result, but it does
 # not know these files, so the result that each one feeds is removed instead
-RESTART_RULES = 1_synth.odb:constraints/trk_func.sdc \
+RESTART_RULES = 1_1_yosys_canonicalize.rtlil:flow/map_memories.tcl \
+                1_synth.odb:constraints/trk_func.sdc \
                 2_1_floorplan.odb:flow/outline.mk:flow/make_tracks.tcl:flow/scan_replace.tcl \
                 3_1_place_gp_skip_io.odb:flow/scan_stitch.tcl \
                 3_4_place_resized.odb:flow/repair_placed.tcl \
