@@ -55,17 +55,18 @@ test: model-test xprop xprop-bad mutants place-gp check-floorplan check-floorpla
 # ------------------------------------------------------------------------------
 
 # Every own check runs even when an earlier one fails, and the sign-off run
-# comes last; the target fails if any of them failed
+# comes last; the target fails if any of them failed. SIGNOFF_ARGS=--record
+# writes the run's figures to runs/signoff.csv instead of comparing them.
 OWN_CHECKS = check-floorplan check-floorplan-bad \
              check-scan check-scan-bad scan-sim scan-sim-bad \
              check-clock check-clock-bad check-gds check-gds-bad check-regfile check-regfile-bad
 
-signoff: finish xprop xprop-bad
+signoff: eco xprop xprop-bad
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check SCAN_ODB=6_final.odb || failed="$$failed $$check"; \
 	done; \
-	$(SIGNOFF) run signoff/trk.toml -j $(JOBS) --out build/signoff/trk || failed="$$failed signoff"; \
+	$(SIGNOFF) run signoff/trk.toml -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/trk || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 clean:

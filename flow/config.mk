@@ -131,3 +131,11 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # ==============================================================================
 
 export HOLD_SLACK_MARGIN = 0.03
+
+# ==============================================================================
+# ECO on the routed layout
+# ==============================================================================
+
+# The repair keeps 0.1 ns of setup slack, since the nets that it changes are
+# only estimated until sign-off extracts them again
+export ECO_SETUP_MARGIN = 0.1

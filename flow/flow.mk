@@ -12,7 +12,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(TRK_ROOT)/$(1) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: synth outline floorplan place-gp place cts route finish early \
+.PHONY: synth outline floorplan place-gp place cts route finish eco early \
         check-floorplan check-floorplan-bad flow-restart flow-stop-checks \
         physical-checks check-clock check-clock-bad check-gds check-gds-bad \
         check-regfile check-regfile-bad \
@@ -75,6 +75,23 @@ route: cts
 
 finish: route
 	$(ORFS) finish
+
+# Sign-off extracts the routed layout, the repair works on its SPEF, and the
+# final report and GDS are written again from the repaired database. The stamp
+# keeps the repair from being applied twice to one routing.
+ECO_DONE = $(FLOW_RESULTS)/6_eco.done
+
+eco: finish
+	@if [ $(ECO_DONE) -nt $(FLOW_RESULTS)/5_route.odb ]; then \
+	    echo "eco: already applied to this routing"; \
+	else \
+	    set -e; \
+	    cd $(TRK_ROOT); \
+	    signoff run signoff/trk.toml -j 8 -D results=$(FLOW_RESULTS) --only parasitics --out $(FLOW_WORK)/eco_parasitics; \
+	    $(call ORFS_RUN,flow/eco.tcl,7_eco) ECO_SPEF_DIR=$(FLOW_WORK)/eco_parasitics/parasitics; \
+	    $(ORFS) do-6_report do-gds; \
+	    touch $(ECO_DONE); \
+	fi
 
 # Each SDC is read in a session of its own, and the layout is checked once
 flow-stop-checks:
