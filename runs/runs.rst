@@ -15,12 +15,17 @@ trial-6        e9cf698  3_place      not read    not read    not run    not run 
 place-6        450a732  3_place      -0.06       -0.11       not run    not run   not run    35,849 cells, 562,419
 full-1         38adc90  6_final      -0.41       -2.74       -2.10      0         0          40,033 cells, 672,114
 full-2         38adc90  6_final      -0.33       -1.74       -2.13      0         0          41,802 cells, 693,072
+full-3         621425b  6_final      -0.054      -0.054      +0.016     0         0          42,010 cells, 688,020
+eco-3          5868399  ECO          +0.139      0           +0.025     0         not run    not read
+full-4         5868399  ECO          +0.139      0           +0.025     0         0          42,026 cells, 688,296
 =============  =======  ===========  ==========  ==========  =========  ========  =========  ==========================
 
 Records:
 
 * *Channel count* (runs trial-8, trial-7 and trial-6) in ``channel_count.rst``.
 * *Trial placement* (run place-6) in ``trial_placement.rst``.
+* *Third sign-off* (runs full-3, eco-3 and full-4) in ``third_signoff.rst``. Its slack is from ``signoff`` on the
+  extracted layout with propagated clocks, and its hold figure is the worst of both modes.
 * *Second sign-off* (runs full-2 and full-2b) in ``second_signoff.rst``.
 * *First sign-off* (run full-1) in ``first_signoff.rst``. Its slack is from ``signoff`` on the extracted layout with
   propagated clocks, and its hold figure is the ``shift`` mode's.
