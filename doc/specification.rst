@@ -467,3 +467,9 @@ The register port's read value is a two-cycle path. Its address is loaded only w
 empty, and the value is captured two stages later, so the functional SDC gives the paths from the held address to
 the value register two cycles. An assertion in ``trk_regs`` fails if the address is loaded while either of the two
 preceding stages is busy.
+
+11 RTL freeze
+=============
+
+The RTL is frozen at commit 38adc90, the last commit that changed ``rtl/``. A later change to the RTL needs a reason
+from a sign-off or flow report, a design review finding or a failing test, and its commit names that reason.
