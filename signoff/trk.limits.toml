@@ -92,3 +92,12 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_snapshot_cycles"
 max    = 33999
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Die of the 1.3:1 outline at 53% starting utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max    = 1800000
