@@ -120,6 +120,14 @@ check-floorplan-bad:
 	else \
 	    echo "check-floorplan-bad: the checker refused the moved pin, as it should"; \
 	fi
+	@if $(call ORFS_RUN,scripts/check_floorplan.tcl,check_floorplan_die) \
+	        CHECK_CASE=$(TRK_ROOT)/tests/cases/floorplan_die_aspect.tcl > $(FLOW_WORK)/check_floorplan_die.log 2>&1; then \
+	    echo "check-floorplan-bad: the checker passed the 1.291:1 die"; exit 1; \
+	elif ! grep -q "FAIL die aspect ratio 1.2914" $(FLOW_WORK)/check_floorplan_die.log; then \
+	    echo "check-floorplan-bad: the checker failed the die for another reason"; tail -20 $(FLOW_WORK)/check_floorplan_die.log; exit 1; \
+	else \
+	    echo "check-floorplan-bad: the checker refused the 1.291:1 die, as it should"; \
+	fi
 
 # ==============================================================================
 # Scan

@@ -30,7 +30,7 @@ if {$cell_count == 0 || $macro_area == 0.0} {
     error "size_outline: 1_synth.odb has no standard cells or no macros"
 }
 
-# Core at 53% starting utilization and 1.3:1, on the site and row grid
+# Site and row grid
 foreach lib [[ord::get_db] getLibs] {
     if {[set site [$lib findSite CoreSite]] ne "NULL"} {
         break
@@ -47,8 +47,14 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set margin_x [expr {21 * $site_width}]
 set margin_y [expr {3 * $row_height}]
 set core_target [expr {($cell_area + $macro_area) / 0.53}]
-set core_width  [expr {round(sqrt($core_target * 1.3) / $site_width) * $site_width}]
-set core_height [expr {round($core_width / 1.3 / $row_height) * $row_height}]
+
+# The die is the outline that the chip receives, so it holds 1.3:1. With the
+# margins fixed, the core height solves
+# (1.3 * (h + 2 * margin_y) - 2 * margin_x) * h = core_target
+set offset      [expr {1.3 * 2 * $margin_y - 2 * $margin_x}]
+set height      [expr {(-$offset + sqrt($offset * $offset + 4 * 1.3 * $core_target)) / (2 * 1.3)}]
+set core_height [expr {round($height / $row_height) * $row_height}]
+set core_width  [expr {round((1.3 * ($core_height + 2 * $margin_y) - 2 * $margin_x) / $site_width) * $site_width}]
 set die_width   [expr {$core_width + 2 * $margin_x}]
 set die_height  [expr {$core_height + 2 * $margin_y}]
 
@@ -71,6 +77,8 @@ puts $out [format "# %-36s %12.2f x %.2f um (%.0f um2, aspect %.4f)" "core" $cor
 puts $out [format "# %-36s %12.2f %%" "starting utilization" \
     [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts $out [format "# %-36s %12.2f x %.2f um on each side" "core margins" $margin_x $margin_y]
+puts $out [format "# %-36s %12.2f x %.2f um (%.0f um2, aspect %.4f)" "die" $die_width $die_height \
+    [expr {$die_width * $die_height}] [expr {$die_width / $die_height}]]
 puts $out ""
 puts $out [format "export DIE_AREA  = 0 0 %.2f %.2f" $die_width $die_height]
 puts $out [format "export CORE_AREA = %.2f %.2f %.2f %.2f" $margin_x $margin_y \

@@ -6,7 +6,7 @@
 set utilization_target    0.53
 set utilization_tolerance 0.005
 set aspect_target         1.3
-set aspect_tolerance      0.01
+set aspect_tolerance      0.001
 set sram_master           RM_IHPSG13_1P_512x32_c2_bm_bist
 set chain_count           8
 
@@ -70,14 +70,18 @@ foreach inst [$synth_block getInsts] {
 set core_width  [microns [expr {[$core xMax] - [$core xMin]}]]
 set core_height [microns [expr {[$core yMax] - [$core yMin]}]]
 set utilization [expr {$synthesized_area / ($core_width * $core_height)}]
-set aspect      [expr {$core_width / $core_height}]
+
+# The die is the outline in the abstract, so it holds the aspect ratio
+set die_width  [microns [expr {[$die xMax] - [$die xMin]}]]
+set die_height [microns [expr {[$die yMax] - [$die yMin]}]]
+set aspect     [expr {$die_width / $die_height}]
 
 if {abs($utilization - $utilization_target) > $utilization_tolerance} {
     fail [format "starting utilization %.2f%%, not %.1f%% +- %.1f" \
         [expr {100 * $utilization}] [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
 }
 if {abs($aspect / $aspect_target - 1) > $aspect_tolerance} {
-    fail [format "core aspect ratio %.4f, not %.1f within %.0f%%" $aspect $aspect_target [expr {100 * $aspect_tolerance}]]
+    fail [format "die aspect ratio %.4f, not %.1f within %.1f%%" $aspect $aspect_target [expr {100 * $aspect_tolerance}]]
 }
 
 # ==============================================================================
@@ -278,8 +282,9 @@ if {!$grid_shapes} {
 # Verdict
 # ==============================================================================
 
-puts [format "check_floorplan: starting utilization %.2f%%, core %.2f x %.2f um, aspect %.4f" \
-    [expr {100 * $utilization}] $core_width $core_height $aspect]
+puts [format "check_floorplan: starting utilization %.2f%%, core %.2f x %.2f um" \
+    [expr {100 * $utilization}] $core_width $core_height]
+puts [format "check_floorplan: die %.2f x %.2f um, aspect %.4f" $die_width $die_height $aspect]
 puts "check_floorplan: $scan_flops scan flops, $chains chains"
 foreach note $notes {
     puts "check_floorplan: note: $note"
