@@ -394,13 +394,30 @@ repairs no hold on paths into that domain from ``clk``.
 8.1 Outline
 -----------
 
-The outline is sized from the synthesized netlist at a starting utilization of 53% with an aspect ratio of 1.3:1
-(width to height). The six macros have 6 x 79,720 = 478,319 um2, so the core area is
+The outline is sized from the synthesized netlist at a starting utilization of 53%. The six macros have
+6 x 79,720 = 478,319 um2, so the core area is
 
     core area = (synthesized cell area + 478,319 um2) / 0.53
 
-With 420,000 um2 of cells this gives about 1,484 um by 1,142 um. The figures of the chosen outline are recorded in
-the run table.
+The die holds the aspect ratio of 1.3:1 (width to height), because the die is the outline that the chip receives in
+the abstract and places. The core is the die less fixed margins of 21 sites (10.08 um) on the west and east sides and
+3 rows (11.34 um) on the south and north sides, which keep the core on the site and row grid. The margins are not in
+proportion, so the core comes out slightly wider than 1.3:1. The core height is solved from the core area and the
+die ratio and rounded to whole rows, and the width is then rounded to whole sites.
+
+The outline from the synthesized netlist of the frozen RTL is given in the table below.
+
+=========================  ===============================
+Figure                     Value
+=========================  ===============================
+Synthesized cell area      442,717 um2 (ABC buffers left out)
+Core                       1,508.16 x 1,152.90 um (1.3081)
+Starting utilization       52.97%
+Die                        1,528.32 x 1,175.58 um (1.3001)
+Die area                   1,796,662 um2
+=========================  ===============================
+
+The floorplan check holds the die's ratio to 1.3 within 0.1% and the starting utilization to 53% within 0.5 points.
 
 8.2 Macros
 ----------
