@@ -302,6 +302,10 @@ the FFT reads the memory of an earlier block, and the FFT reads one spectrum mem
 register port reaches the memories only while the engine is idle. An assertion in the RTL fails if two users request
 one memory in the same cycle.
 
+A sample memory is read only by pass 0 of the FFT, which reads each of the 64 words of the block's region exactly
+once, and by the register port's memory window while the engine is idle. The testbench counts these reads at the
+macro pins.
+
 6 Clocks, resets and crossings
 ==============================
 

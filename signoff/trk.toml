@@ -78,3 +78,14 @@ reason = "held request, copied by the engine when the synchronized request rises
 scheme = "qualified"
 from   = ["u_regs.access_read_data", "u_regs.access_error"]
 reason = "held answer, copied by the port when the synchronized acknowledge rises"
+
+# ------------------------------------------------------------------------------
+# Benches
+# ------------------------------------------------------------------------------
+
+# Sample memory reads are counted at the macro pins inside the design, which
+# the main bench may not reach
+[[extra_bench]]
+top      = "trk_tb"
+files    = ["tb/trk_tb_monitor.sv", "tb/trk_tb.sv", "tb/trk_tb_memory.sv"]
+plusargs = ["+test=workload", "+test=gaps"]

@@ -1023,6 +1023,7 @@ module trk_tb;
 
     setup_channels(num_channels, 1'b1);
     run_snapshot(num_channels, GAPS_NONE);
+    $display("workload of %0d channels, %0d beats", num_channels, replay_accepted);
 
     if (replay_last_accept_cycle - replay_first_accept_cycle + 1 != num_channels * BEATS_PER_CHANNEL)
       fail($sformatf("stream stalled: %0d beats over %0d cycles", replay_accepted,
