@@ -1,0 +1,27 @@
+# ------------------------------------------------------------------------------
+# write_netlist.tcl
+# Netlist with supply pins for the chip's LVS
+# ------------------------------------------------------------------------------
+
+read_db $::env(VIEWS_ODB)
+
+# Fill cells have supply pins only and no devices, so they are left out. The
+# antenna diodes stay, since they are devices in the layout.
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        set signals 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ni {POWER GROUND}} {
+                incr signals
+            }
+        }
+        if {!$signals} {
+            lappend physical [$master getName]
+        }
+    }
+}
+puts "write_netlist: left out [join [lsort $physical] {, }]"
+
+write_verilog -include_pwr_gnd -remove_cells $physical $::env(VIEWS_OUT)
+puts "write_netlist: $::env(VIEWS_OUT)"
