@@ -34,12 +34,17 @@ mutants:
 	$(SIGNOFF) run signoff/trk.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/mutants
 
 include tests/tests.mk
+include tests/bench.mk
+include tests/asserts/asserts.mk
 
 # ------------------------------------------------------------------------------
 # Physical flow
 # ------------------------------------------------------------------------------
 
 include flow/flow.mk
+include flow/reports.mk
+include flow/supply.mk
+include flow/views.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -48,18 +53,21 @@ include flow/flow.mk
 scan-checks-placed: place-gp
 	$(MAKE) check-scan check-scan-bad scan-sim scan-sim-bad SCAN_ODB=3_3_place_gp.odb
 
-test: model-test xprop xprop-bad mutants place-gp check-floorplan check-floorplan-bad scan-checks-placed early
+test: model-test xprop xprop-bad asserts asserts-bad mutants place-gp check-floorplan check-floorplan-bad scan-checks-placed early
 
 # ------------------------------------------------------------------------------
 # Full rebuild and sign-off
 # ------------------------------------------------------------------------------
 
-# Every own check runs even when an earlier one fails, and the sign-off run
-# comes last; the target fails if any of them failed. SIGNOFF_ARGS=--record
-# writes the run's figures to runs/signoff.csv instead of comparing them.
-OWN_CHECKS = check-floorplan check-floorplan-bad \
-             check-scan check-scan-bad scan-sim scan-sim-bad \
-             check-clock check-clock-bad check-gds check-gds-bad check-regfile check-regfile-bad
+# Every own check runs even when an earlier one fails. The checks that time the
+# layout with sign-off's parasitics, and the views, follow the sign-off run.
+# The target fails if any of them failed. SIGNOFF_ARGS=--record writes the
+# run's figures to runs/signoff.csv instead of comparing them.
+OWN_CHECKS  = check-floorplan check-floorplan-bad \
+              check-scan check-scan-bad scan-sim scan-sim-bad \
+              check-clock check-clock-bad check-gds check-gds-bad check-regfile check-regfile-bad \
+              count-cells count-cells-bad asserts asserts-bad
+POST_CHECKS = check-sram check-sram-bad port-hold port-hold-bad views check-views check-views-bad
 
 signoff: eco xprop xprop-bad
 	@failed=""; \
@@ -67,6 +75,9 @@ signoff: eco xprop xprop-bad
 	    $(MAKE) --no-print-directory $$check SCAN_ODB=6_final.odb || failed="$$failed $$check"; \
 	done; \
 	$(SIGNOFF) run signoff/trk.toml -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/trk || failed="$$failed signoff"; \
+	for check in $(POST_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 clean:
