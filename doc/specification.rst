@@ -492,5 +492,11 @@ preceding stages is busy.
 11 RTL freeze
 =============
 
-The RTL is frozen at commit 38adc90, the last commit that changed ``rtl/``. A later change to the RTL needs a reason
-from a sign-off or flow report, a design review finding or a failing test, and its commit names that reason.
+The RTL was frozen at commit 38adc90. A later change to the RTL needs a reason from a sign-off or flow report, a
+design review finding or a failing test, and its commit names that reason.
+
+One change followed the freeze. Commit 7059a59 gates every RTL assertion by its domain's reset, because a simulation
+from random flop values printed assertion messages before the synchronized reset had acted. It adds one flag to each
+module with assertions, which only the assertions read, and changes no other logic. Synthesis removes the flags, but
+the added declarations change the order in which Yosys maps the logic, so the synthesized netlist is not identical to
+the frozen one. Equivalence and the RTL comparison of every sign-off run cover the new netlist.
