@@ -45,14 +45,15 @@ set synth_block [[$synth_db getChip] getBlock]
 read_db $placed_file
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set die   [$block getDieArea]
-set core  [$block getCoreArea]
 
 # A test case edits this in-memory copy before it is judged
 if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
     puts "check_floorplan: applying [file tail $::env(CHECK_CASE)]"
     source $::env(CHECK_CASE)
 }
+
+set die  [$block getDieArea]
+set core [$block getCoreArea]
 
 # ==============================================================================
 # Outline
