@@ -60,17 +60,6 @@ foreach inst [$block getInsts] {
         }
     }
 }
-# Nets that sign-off's extraction found open are routed again too
-set open_nets [expr {[info exists ::env(ECO_OPEN_NETS)] ? $::env(ECO_OPEN_NETS) : ""}]
-foreach name $open_nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        error "eco: open net $name is not in the design"
-    }
-    dict set touched $name $net
-}
-puts "eco: [llength $open_nets] open nets from sign-off's extraction"
-
 set rerouted 0
 dict for {name net} $touched {
     set wire [$net getWire]

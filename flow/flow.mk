@@ -77,8 +77,7 @@ finish: route
 	$(ORFS) finish
 
 # Sign-off extracts the routed layout, the repair works on its SPEF, and the
-# final report and GDS are written again from the repaired database. Nets
-# that the extraction finds open are routed again in the same stage. The stamp
+# final report and GDS are written again from the repaired database. The stamp
 # keeps the repair from being applied twice to one routing.
 ECO_DONE = $(FLOW_RESULTS)/6_eco.done
 
@@ -88,10 +87,8 @@ eco: finish
 	else \
 	    set -e; \
 	    cd $(TRK_ROOT); \
-	    signoff run signoff/trk.toml -j 8 -D results=$(FLOW_RESULTS) --only parasitics --out $(FLOW_WORK)/eco_parasitics \
-	        || echo "eco: the extraction found nets without full parasitics"; \
-	    open_nets=$$(python3 flow/open_nets.py $(FLOW_WORK)/eco_parasitics/report.json); \
-	    $(call ORFS_RUN,flow/eco.tcl,7_eco) ECO_SPEF_DIR=$(FLOW_WORK)/eco_parasitics/parasitics ECO_OPEN_NETS="$$open_nets"; \
+	    signoff run signoff/trk.toml -j 8 -D results=$(FLOW_RESULTS) --only parasitics --out $(FLOW_WORK)/eco_parasitics; \
+	    $(call ORFS_RUN,flow/eco.tcl,7_eco) ECO_SPEF_DIR=$(FLOW_WORK)/eco_parasitics/parasitics; \
 	    $(ORFS) do-6_report do-gds; \
 	    touch $(ECO_DONE); \
 	fi
