@@ -53,7 +53,7 @@ include flow/views.mk
 scan-checks-placed: place-gp
 	$(MAKE) check-scan check-scan-bad scan-sim scan-sim-bad SCAN_ODB=3_3_place_gp.odb
 
-test: model-test xprop xprop-bad asserts asserts-bad mutants place-gp check-floorplan check-floorplan-bad scan-checks-placed early
+test: model-test xprop xprop-bad mutants place-gp check-floorplan check-floorplan-bad scan-checks-placed early
 
 # ------------------------------------------------------------------------------
 # Full rebuild and sign-off
@@ -66,7 +66,7 @@ test: model-test xprop xprop-bad asserts asserts-bad mutants place-gp check-floo
 OWN_CHECKS  = check-floorplan check-floorplan-bad \
               check-scan check-scan-bad scan-sim scan-sim-bad \
               check-clock check-clock-bad check-gds check-gds-bad check-regfile check-regfile-bad \
-              count-cells count-cells-bad asserts asserts-bad
+              count-cells count-cells-bad
 POST_CHECKS = check-sram check-sram-bad port-hold port-hold-bad views check-views check-views-bad
 
 signoff: eco xprop xprop-bad

@@ -158,7 +158,6 @@ module trk
   logic [5:0][8:0]             memory_address;
   logic [5:0][31:0]            memory_write_data;
   logic [5:0][31:0]            memory_read_data;
-  bit                          checks_enabled;
 
   // ==========================================================================
   // Clocks and resets
@@ -480,16 +479,14 @@ module trk
   // One user per memory and cycle
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
-      assert (!checks_enabled || !engine_rst_n
-           || (!(sample_write_request[b] && sample_read_request[b])
-               && !(window_request[b] && (sample_write_request[b] || sample_read_request[b]))))
+      assert (!(sample_write_request[b] && sample_read_request[b])
+           && !(window_request[b] && (sample_write_request[b] || sample_read_request[b])))
         else $error("sample memory %0d requested by two users", b);
     end
-    assert (!checks_enabled || !engine_rst_n || !(spectrum_a_request && window_request[SPECTRUM_A]))
+    assert (!(spectrum_a_request && window_request[SPECTRUM_A]))
       else $error("spectrum memory A requested by two users");
-    assert (!checks_enabled || !engine_rst_n
-         || (!(spectrum_b_request && estimator_request)
-             && !(window_request[SPECTRUM_B] && (spectrum_b_request || estimator_request))))
+    assert (!(spectrum_b_request && estimator_request)
+         && !(window_request[SPECTRUM_B] && (spectrum_b_request || estimator_request)))
       else $error("spectrum memory B requested by two users");
   end
 
@@ -560,20 +557,5 @@ module trk
   // ==========================================================================
 
   assign scan_out = scan_in & {8{test_mode}};
-
-  // ==========================================================================
-  // Assertion enable
-  // ==========================================================================
-
-  // The flag starts at 0 and only the reset sets it, so the assertions skip
-  // the cycles before the first reset. Synthesis removes it with them. The
-  // else arm lets the synthesis front end read the asynchronous reset.
-  always_ff @(posedge clk or negedge engine_rst_n) begin
-    if (!engine_rst_n) begin
-      checks_enabled <= 1'b1;
-    end else begin
-      checks_enabled <= checks_enabled;
-    end
-  end
 
 endmodule

@@ -51,7 +51,6 @@ module trk_control (
   logic [1:0] active_block;
   logic       dispatch;
   logic       run_end;
-  bit         checks_enabled;
 
   // ==========================================================================
   // Block queue
@@ -73,7 +72,7 @@ module trk_control (
         queue_valid <= 1'b0;
       end
 
-      assert (!checks_enabled || !(block_ready && queue_valid && !dispatch))
+      assert (!(block_ready && queue_valid && !dispatch))
         else $error("block queue overflow");
     end
   end
@@ -123,7 +122,7 @@ module trk_control (
         end
       endcase
 
-      assert (!checks_enabled || !(fft_start && fft_busy))
+      assert (!(fft_start && fft_busy))
         else $error("FFT started while busy");
     end
   end
@@ -167,21 +166,6 @@ module trk_control (
       end else if (stream_error) begin
         error_flag <= 1'b1;
       end
-    end
-  end
-
-  // ==========================================================================
-  // Assertion enable
-  // ==========================================================================
-
-  // The flag starts at 0 and only the reset sets it, so the assertions skip
-  // the cycles before the first reset. Synthesis removes it with them. The
-  // else arm lets the synthesis front end read the asynchronous reset.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      checks_enabled <= 1'b1;
-    end else begin
-      checks_enabled <= checks_enabled;
     end
   end
 

@@ -103,7 +103,6 @@ module trk_estimator (
   logic               offset_clk;
   logic               frequency_clk;
   logic               phase_clk;
-  bit                 checks_enabled;
 
   // ==========================================================================
   // Sequencer
@@ -147,7 +146,7 @@ module trk_estimator (
       frequency_step   <= offset_step;
       done             <= frequency_step;
 
-      assert (!checks_enabled || !(start && running))
+      assert (!(start && running))
         else $error("estimator started while busy");
     end
   end
@@ -425,21 +424,6 @@ module trk_estimator (
     result_freq <= 22'(signed'(rd2_freq))
                    + {{2{result_bin[5]}}, result_bin, 14'b0}
                    + 22'(signed'(result_offset) >>> 2);
-  end
-
-  // ==========================================================================
-  // Assertion enable
-  // ==========================================================================
-
-  // The flag starts at 0 and only the reset sets it, so the assertions skip
-  // the cycles before the first reset. Synthesis removes it with them. The
-  // else arm lets the synthesis front end read the asynchronous reset.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      checks_enabled <= 1'b1;
-    end else begin
-      checks_enabled <= checks_enabled;
-    end
   end
 
 endmodule

@@ -44,7 +44,6 @@ module trk_fft (
   logic [2:0] channel;
   logic [1:0] block;
   logic       pass_end;
-  bit         checks_enabled;
 
   assign pass_end = running && cycle == LAST_CYCLE;
 
@@ -74,7 +73,7 @@ module trk_fft (
         cycle <= cycle + 7'd1;
       end
 
-      assert (!checks_enabled || !(start && running))
+      assert (!(start && running))
         else $error("FFT started while busy");
     end
   end
@@ -162,7 +161,7 @@ module trk_fft (
 
   always_ff @(posedge clk) begin
     if (running) begin
-      assert (!checks_enabled || !rst_n || !(sum_valid && difference_valid))
+      assert (!(sum_valid && difference_valid))
         else $error("FFT sum and difference written in one cycle");
     end
   end
@@ -218,20 +217,5 @@ module trk_fft (
       default: return '0;
     endcase
   endfunction
-
-  // --------------------------------------------------------------------------
-  // Assertion enable
-  // --------------------------------------------------------------------------
-
-  // The flag starts at 0 and only the reset sets it, so the assertions skip
-  // the cycles before the first reset. Synthesis removes it with them. The
-  // else arm lets the synthesis front end read the asynchronous reset.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      checks_enabled <= 1'b1;
-    end else begin
-      checks_enabled <= checks_enabled;
-    end
-  end
 
 endmodule

@@ -107,7 +107,6 @@ module trk_regs
   logic [31:0]                        register_data;
   logic [31:0]                        read_value;
   logic                               read_clock;
-  bit                                 checks_enabled;
 
   // ==========================================================================
   // Address decode
@@ -396,7 +395,7 @@ module trk_regs
   // access_start, so a load while stage 0 or 1 is busy would leave the next
   // value capture less than two cycles after it.
   always_ff @(posedge clk) begin
-    assert (!checks_enabled || !rst_n || !(access_start && (access_stage[0] || access_stage[1])))
+    assert (!(access_start && (access_stage[0] || access_stage[1])))
       else $error("register read address loaded within two cycles of its capture");
   end
 
@@ -417,21 +416,6 @@ module trk_regs
 
   always_ff @(posedge read_clock) begin
     access_read_data <= read_value;
-  end
-
-  // ==========================================================================
-  // Assertion enable
-  // ==========================================================================
-
-  // The flag starts at 0 and only the reset sets it, so the assertions skip
-  // the cycles before the first reset. Synthesis removes it with them. The
-  // else arm lets the synthesis front end read the asynchronous reset.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      checks_enabled <= 1'b1;
-    end else begin
-      checks_enabled <= checks_enabled;
-    end
   end
 
 endmodule

@@ -69,7 +69,6 @@ module trk_stitcher (
   logic               vector_clk;
   logic               angle_clk;
   logic               row_clk;
-  bit                 checks_enabled;
 
   // ==========================================================================
   // Sequencer
@@ -107,7 +106,7 @@ module trk_stitcher (
         end
       endcase
 
-      assert (!checks_enabled || !(start && state != STATE_IDLE))
+      assert (!(start && state != STATE_IDLE))
         else $error("stitcher started while busy");
     end
   end
@@ -272,20 +271,5 @@ module trk_stitcher (
   assign write_block_phase = z[15:0];
   assign write_sum_i       = x[23:0];
   assign write_sum_q       = y[23:0];
-
-  // ==========================================================================
-  // Assertion enable
-  // ==========================================================================
-
-  // The flag starts at 0 and only the reset sets it, so the assertions skip
-  // the cycles before the first reset. Synthesis removes it with them. The
-  // else arm lets the synthesis front end read the asynchronous reset.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      checks_enabled <= 1'b1;
-    end else begin
-      checks_enabled <= checks_enabled;
-    end
-  end
 
 endmodule
