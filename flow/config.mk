@@ -139,3 +139,6 @@ export HOLD_SLACK_MARGIN = 0.03
 # The repair keeps 0.1 ns of setup slack, since the nets that it changes are
 # only estimated until sign-off extracts them again
 export ECO_SETUP_MARGIN = 0.1
+
+# Shift-mode input hold and removal are mended to 0.1 ns for the same reason
+export ECO_SHIFT_HOLD_MARGIN = 0.1

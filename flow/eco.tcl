@@ -36,11 +36,70 @@ foreach inst [$block getInsts] {
     set start_place([$inst getName]) [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
 }
 
+# Delay cells in front of every endpoint short of hold, one round at a time
+proc mend_hold {margin args} {
+    for {set round 1} {$round <= 8} {incr round} {
+        set pins {}
+        foreach path_end [find_timing_paths {*}$args -path_delay min -group_path_count 100000 \
+                              -endpoint_path_count 1 -slack_max $margin] {
+            lappend pins [$path_end pin]
+        }
+        puts "eco: shift hold round $round, [llength $pins] endpoints short"
+        if {![llength $pins]} {
+            return
+        }
+        foreach pin $pins {
+            insert_buffer -load_pins $pin -buffer_cell sg13g2_dlygate4sd3_1 -buffer_name eco_hold
+        }
+    }
+    error "eco: endpoints still short of shift hold after 8 rounds"
+}
+
 # Repair
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Shift mode hold and removal at the inputs
+# The flow mends them after the tree on its own parasitics, and sign-off's
+# extraction of the routed layout then left rst_n up to 0.07 ns short of
+# removal at the fast corner. They are mended again here on sign-off's
+# parasitics, with the shift SDC read over the flow's as after the tree.
+set test_muxes {}
+set nets [list [[$block findBTerm test_mode] getNet]]
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        if {[[$iterm getMTerm] getName] eq "S"} {
+            lappend test_muxes [get_cells [$inst getName]]
+        } elseif {[get_property [lindex [get_lib_cells */[[$inst getMaster] getName]] 0] is_buffer]} {
+            lappend nets [[$inst getFirstOutput] getNet]
+        }
+    }
+}
+if {![llength $test_muxes]} {
+    error "eco: test_mode selects no mux"
+}
+
+read_sdc $::env(TRK_SHIFT_SDC)
+unset_disable_timing -from A1 -to X $test_muxes
+unset_path_exceptions -hold -from [get_ports {rst_n cfg_rst_n}]
+unset_path_exceptions -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_propagated_clock [all_clocks]
+mend_hold $::env(ECO_SHIFT_HOLD_MARGIN) -from [all_inputs -no_clocks]
+
+unset_input_delay -clock [get_clocks clk] [all_inputs]
+unset_output_delay -clock [get_clocks clk] [all_outputs]
+unset_disable_timing -from A0 -to X $test_muxes
+read_sdc $::env(RESULTS_DIR)/6_final.sdc
+set_propagated_clock [all_clocks]
+
 detailed_placement
 check_placement -verbose
 eco_report repair
