@@ -134,13 +134,16 @@ global_connect
 global_route -end_incremental
 
 # Detailed routing
+# The fill goes out while antenna diodes are placed, since it leaves them no room
 set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 3} {
+    remove_fillers
     repair_antennas
     detailed_placement
+    filler_placement $::env(FILL_CELLS)
     global_connect
     detailed_route {*}$route_args
     incr antenna_rounds
