@@ -71,8 +71,8 @@ views:
 	    ! grep -v '^ *#' $(VIEWS_DIR)/trk_func_model.sdc | grep 'set_driving_cell\|set_load')
 	$(call views_step,spef,$(foreach corner,$(VIEWS_CORNERS), \
 	    cp $(VIEWS_SIGNOFF_DIR)/parasitics/$(corner).spef $(VIEWS_DIR)/trk_$(corner).spef &&) true)
-	$(call views_step,netlist,cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/trk.v && \
-	    VIEWS_ODB=$(FLOW_RESULTS)/6_final.odb VIEWS_OUT=$(VIEWS_DIR)/trk_pwr.v \
+	$(call views_step,netlist,VIEWS_ODB=$(FLOW_RESULTS)/6_final.odb \
+	    VIEWS_OUT=$(VIEWS_DIR)/trk.v VIEWS_OUT_POWER=$(VIEWS_DIR)/trk_pwr.v \
 	    $(VIEWS_OPENROAD) $(TRK_ROOT)/scripts/views/write_netlist.tcl)
 	$(call views_step,lef,$(VIEWS_PYTHON) $(TRK_ROOT)/scripts/views/write_lef.py \
 	    $(FLOW_RESULTS)/6_final.odb $(VIEWS_DIR)/trk.lef)

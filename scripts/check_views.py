@@ -16,11 +16,12 @@ import odb
 
 # A Liberty arc may differ from flat timing with the derates by 10 ps. The
 # models are shifted onto the writer's own flat timing of the database at this
-# index point, so what remains is the difference to this run on 6_final.v. The
-# model lumps the block's own port wire into the pin capacitance where this run
-# reduces it to a pi model (2.3 ps on done, whose wire is 0.16 pF), and
-# 6_final.v lacks the antenna diodes, which the database holds. 10 ps is well
-# above both and a third of the flow's 30 ps hold margin.
+# index point, so what remains is the difference to this run on the netlist
+# view. The model lumps the block's own port wire into the pin capacitance where
+# this run reduces it to a pi model (2.3 ps on done, whose wire is 0.16 pF).
+# 10 ps is well above that and a third of the flow's 30 ps hold margin. The
+# netlist view keeps the antenna diodes, which 6_final.v leaves out: without
+# their load a register-port arc came out 26 ps fast.
 TOLERANCE = 0.010
 
 OBSTRUCTED_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
@@ -197,7 +198,7 @@ def flat_timing(corner, arguments, work):
         os.remove(table)
     environment = dict(os.environ,
                        CHECK_LIBS=" ".join(libraries),
-                       CHECK_NETLIST=os.path.join(arguments.results, "6_final.v"),
+                       CHECK_NETLIST=os.path.join(arguments.views, "trk.v"),
                        CHECK_SDC=os.path.join(arguments.views, "trk_func_model.sdc"),
                        CHECK_SPEF=os.path.join(arguments.views, f"trk_{corner}.spef"),
                        CHECK_LOAD=str(arguments.load),
@@ -213,14 +214,9 @@ def flat_timing(corner, arguments, work):
     if run.returncode != 0 or not os.path.isfile(table):
         stop(f"{corner}: the flat run failed, see {log}")
 
-    # 6_final.v leaves out the antenna diodes, which the SPEF still names
-    diodes = 0
     for line in text.splitlines():
-        if re.match(r"Warning 16(48|50): .* (instance|net) ANTENNA_\d+(:A)? not found\.$", line):
-            diodes += 1
-        elif re.match(r"(Warning|Error)", line):
+        if re.match(r"(Warning|Error)", line):
             fail(f"{corner}: flat run says {line[:160]}")
-    print(f"check_views: {corner}: {diodes} SPEF lines name antenna diodes, which 6_final.v leaves out")
 
     # Input figures are the port's setup and hold requirement against the clock
     # edge at the clock pin: data delay plus library setup less capture latency,
@@ -458,7 +454,6 @@ def compare_timing(corner, pins, ports, inputs, outputs, load, output_limit):
 
 def check_copies(arguments, corners):
     pairs = [("trk.gds", os.path.join(arguments.results, "6_final.gds")),
-             ("trk.v", os.path.join(arguments.results, "6_final.v")),
              ("trk_func.sdc", os.path.join(arguments.root, "constraints", "trk_func.sdc")),
              ("trk_shift.sdc", os.path.join(arguments.root, "constraints", "trk_shift.sdc"))]
     pairs += [(f"trk_{corner}.spef", os.path.join(arguments.signoff, "parasitics", f"{corner}.spef"))

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------------
 # write_netlist.tcl
-# Netlist with supply pins for the chip's LVS
+# Final netlists with and without supply pins
 # ------------------------------------------------------------------------------
 
 read_db $::env(VIEWS_ODB)
@@ -23,5 +23,7 @@ foreach library [[ord::get_db] getLibs] {
 }
 puts "write_netlist: left out [join [lsort $physical] {, }]"
 
-write_verilog -include_pwr_gnd -remove_cells $physical $::env(VIEWS_OUT)
+write_verilog -remove_cells $physical $::env(VIEWS_OUT)
 puts "write_netlist: $::env(VIEWS_OUT)"
+write_verilog -include_pwr_gnd -remove_cells $physical $::env(VIEWS_OUT_POWER)
+puts "write_netlist: $::env(VIEWS_OUT_POWER)"
