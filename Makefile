@@ -35,7 +35,6 @@ mutants:
 
 include tests/tests.mk
 include tests/bench.mk
-include tests/asserts/asserts.mk
 
 # ------------------------------------------------------------------------------
 # Physical flow
