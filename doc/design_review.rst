@@ -113,10 +113,10 @@ state of each cover is given in section 2.
 2 State of the covers
 =====================
 
-The testbench covers (R1 to R6, R10, R12 and R13) ran and passed in the complete sign-off run full-4 at commit
-5868399, with the RTL assertion of R1 active in every run. The model tests of R4, R9 and R13 ran and passed in
-continuous integration at commit e4186a9. The floorplan check of R8 ran and passed in run full-4. The clock
-measurement of R7 ran on the routed layout of run full-4 and passed at both corners, with the SRAM clock pins
-inside the skew (0.439 ns at the slow corner and 0.216 ns at the fast corner). The ``shift`` timing of R11 ran in
-run full-4 at every corner, after routing and with the chains stitched. Hold and removal are met in both modes,
-since the flow now also mends input hold with the ``shift`` constraints.
+The testbench covers (R1 to R6, R10, R12 and R13) ran and passed in the complete sign-off run full-10 at commit
+73ebcd2, with the RTL assertion of R1 active in every run. The model tests of R4, R9 and R13 ran and passed in
+continuous integration at commit 73ebcd2. The floorplan check of R8 ran and passed in run full-10, and it now holds
+the die to 1.3:1. The clock measurement of R7 ran on the routed layout of run full-10 and passed at both corners,
+with the SRAM clock pins inside the skew (0.411 ns at the slow corner and 0.187 ns at the fast corner). The
+``shift`` timing of R11 ran in run full-10 at every corner, after routing and with the chains stitched. Hold and
+removal are met in both modes, since the ECO stage also mends shift-mode input hold on sign-off's parasitics.

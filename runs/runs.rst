@@ -1,6 +1,6 @@
-=============
+===============
 Zarzis-TRK runs
-=============
+===============
 
 The table lists every run that decided something. Slack is at the slow corner (1.08 V, 125 C) with the functional
 SDC, ideal clocks and placement parasitics unless the record says otherwise. Cells count every placed instance
@@ -18,12 +18,20 @@ full-2         38adc90  6_final      -0.33       -1.74       -2.13      0       
 full-3         621425b  6_final      -0.054      -0.054      +0.016     0         0          42,010 cells, 688,020
 eco-3          5868399  ECO          +0.139      0           +0.025     0         not run    not read
 full-4         5868399  ECO          +0.139      0           +0.025     0         0          42,026 cells, 688,296
+full-5         1807c8a  ECO stopped  +0.001      0           +0.009     0         not run    not read
+eco-5          4e1c3cd  ECO          +0.049      0           -0.062     0         not run    not read
+full-6         5ff5c87  6_final      +0.155      0           -0.066     0         0          42,244 cells, 692,159
+eco-6          9b9c234  ECO          +0.122      0           +0.014     0         not run    not read
+full-10        73ebcd2  ECO          +0.122      0           +0.013     0         0          42,358 cells, 693,607
 =============  =======  ===========  ==========  ==========  =========  ========  =========  ==========================
 
 Records:
 
 * *Channel count* (runs trial-8, trial-7 and trial-6) in ``channel_count.rst``.
 * *Trial placement* (run place-6) in ``trial_placement.rst``.
+* *Fourth sign-off* (runs full-5, eco-5, full-6, eco-6 and full-10) in ``fourth_signoff.rst``. Its slack is from
+  ``signoff`` on the extracted layout, and its hold figure is the worst of both modes, removal included. full-5
+  stopped before its sign-off run, and its figures are those of the ECO stage's extraction before the repair.
 * *Third sign-off* (runs full-3, eco-3 and full-4) in ``third_signoff.rst``. Its slack is from ``signoff`` on the
   extracted layout with propagated clocks, and its hold figure is the worst of both modes.
 * *Second sign-off* (runs full-2 and full-2b) in ``second_signoff.rst``.
