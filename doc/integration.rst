@@ -9,7 +9,7 @@ The block ``trk`` is the snapshot tracking engine of Zarzis-TRK, hardened flat o
 RM_IHPSG13_1P_512x32_c2_bm_bist SRAMs. The chip places it as a hard block, reaches every signal pin on its west edge
 and feeds it from a TopMetal2 grid that crosses the block's TopMetal1 supply straps.
 
-A figure followed by a run name, for example (run full-4), was read from the final database, the sign-off report or
+A figure followed by a run name, for example (run full-10), was read from the final database, the sign-off report or
 the check logs of that run. The other figures follow from the floorplan, the constraints or the kit.
 
 2 Outline and orientation
@@ -35,15 +35,15 @@ margins of 21 sites on the west and east sides and 3 rows on the south and north
 wider than 1.3:1.
 
 The views are drawn in R0, with the signal pins on the west edge (x = 0), ``clk`` at its south end and the supply
-straps running north to south. Signals are routed on Metal2 to TopMetal1, and TopMetal1 carries 3,364 um of signal
-wire besides the straps (run full-4). The grid uses Metal1, Metal5 and TopMetal1. The chip must therefore route
+straps running north to south. Signals are routed on Metal2 to TopMetal1, and TopMetal1 carries 2,365 um of signal
+wire besides the straps (run full-10). The grid uses Metal1, Metal5 and TopMetal1. The chip must therefore route
 nothing but TopMetal2 over the block. The block draws nothing on TopMetal2, and its GDS holds no TopMetal2 shape
-(run full-4).
+(run full-10).
 
 3 Pins
 ======
 
-The signal pins are given in the table below, as read from the final database (run full-4). Pins stand 3.36 um apart
+The signal pins are given in the table below, as read from the final database (run full-10). Pins stand 3.36 um apart
 from south to north, and bit 0 of each bus is its southmost pin. Their places follow from the core's south edge
 (y 11.34 um) alone, so they do not move with the width or height of the die. The budget is the external delay of
 the functional SDC (max / min, ns, from the clock edge at the clock's pin), and the figure in brackets is that of the
@@ -88,16 +88,16 @@ the final database.
 ===========  ===========================================  ===========================================
 Figure       VSS                                          VDD
 ===========  ===========================================  ===========================================
-Straps       40 (run full-4)                              39 (run full-4)
+Straps       40 (run full-10)                             40 (run full-10)
 Width        2.20 um                                      2.20 um
 Pitch        37.80 um                                     37.80 um
 First strap  x 22.58 to 24.78 um                          x 41.48 to 43.68 um
-Last strap   x 1,496.78 to 1,498.98 um (run full-4)       x 1,477.88 to 1,480.08 um (run full-4)
-Length       y 11.12 to 1,168.24 um (run full-4)          y 11.12 to 1,168.24 um (run full-4)
+Last strap   x 1,496.78 to 1,498.98 um (run full-10)      x 1,515.68 to 1,517.88 um (run full-10)
+Extent       y 10.71 to 1,164.46 um (run full-10)         y 11.12 to 1,164.87 um (run full-10)
 ===========  ===========================================  ===========================================
 
 The straps alternate 18.90 um apart with VSS westmost, and the first VSS strap is centred 13.60 um east of the
-core's west edge. The six westmost VSS straps reach from y 10.71 to 1,168.65 um (run full-4).
+core's west edge. The extent is that of all straps of the net together.
 
 4.2 Chip grid
 -------------
@@ -141,9 +141,9 @@ the same 5.0 um from it.
 4.3 IR drop budget
 ------------------
 
-The static IR drop limit is 3% on each rail, which is 36 mV at 1.20 V. Sign-off measured 0.043% on VDD and 0.040% on
-VSS at 34.2 mW typical workload power with ideal supplies (run full-4). With the chip straps at 200 um the block's
-share is at most 0.052% (run full-4). This leaves about 2.95% of each rail, 35.4 mV, to the chip's grid between its
+The static IR drop limit is 3% on each rail, which is 36 mV at 1.20 V. Sign-off measured 0.051% on VDD and 0.044% on
+VSS at 34.9 mW typical workload power with ideal supplies (run full-10). With the chip straps at 200 um the block's
+share was at most 0.052% on the layout of run full-4. This leaves about 2.95% of each rail, 35.4 mV, to the chip's grid between its
 supply and the crossings.
 
 5 Clock
@@ -151,35 +151,35 @@ supply and the crossings.
 
 The clock tree is rooted at the ``clk`` pin at the south-west corner, and its root buffer stands next to the pin. The
 insertion delay and skew from the pin, over every sink with the SRAM clock pins included, are given in the table below
-from the block's own clock check (run full-4).
+from the block's own clock check (run full-10).
 
 ======  ==========  =========  ==================
 Corner  Insertion   Skew       SRAM clock pins
 ======  ==========  =========  ==================
-slow    2.065 ns    0.439 ns   1.986 to 2.015 ns
-fast    0.977 ns    0.216 ns   0.922 to 0.939 ns
+slow    2.182 ns    0.411 ns   1.972 to 2.049 ns
+fast    1.014 ns    0.187 ns   0.911 to 0.968 ns
 ======  ==========  =========  ==================
 
 The snapshot memory controller times its stream registers against the clock root, and the port budgets count from
-the clock edge at the ``clk`` pin, so the block's insertion delay lies inside the figures below. They were read with
-OpenSTA on the final netlist with the sign-off SPEF of each corner, one corner per session, under the functional SDC
-with its clock uncertainty and derating (run full-4).
+the clock edge at the ``clk`` pin, so the block's insertion delay lies inside the figures below. They are the arcs of
+the timing models (run full-10), which include the block's 5% on-chip variation and no clock uncertainty. The output
+figures are read at 10 fF of external load.
 
-=============================================  =========  =========
-Figure at the pins                             slow       fast
-=============================================  =========  =========
-Stream input setup time before the edge        3.40 ns    1.32 ns
-Stream input hold time after the edge          -0.83 ns   -0.12 ns
-``s_axis_tready`` clock-to-output, max         3.16 ns    1.35 ns
-``s_axis_tready`` clock-to-output, min         2.81 ns    1.20 ns
-``done`` clock-to-output, max                  3.04 ns    1.30 ns
-``done`` clock-to-output, min                  2.69 ns    1.15 ns
-=============================================  =========  =========
+=============================================  ===========  ===========
+Figure at the pins                             slow         fast
+=============================================  ===========  ===========
+Stream input setup time before the edge        3.40 ns      1.21 ns
+Stream input hold time after the edge          -0.87 ns     -0.22 ns
+``s_axis_tready`` clock-to-output, latest      3.30 ns      .
+``s_axis_tready`` clock-to-output, earliest    .            1.24 ns
+``done`` clock-to-output, latest               2.96 ns      .
+``done`` clock-to-output, earliest             .            1.12 ns
+=============================================  ===========  ===========
 
-The worst stream input is ``s_axis_tvalid`` at both corners. A negative hold time means that the data may change that
-long before the edge. Over both corners, the stream data must therefore be stable at the pins from 3.40 ns before each
-``clk`` edge at the pin until 0.12 ns before it. With the budget's minimum of 0 ns the hold margin is 0.12 ns at the
-fast corner, and any skew that brings the controller's clock earlier than the ``clk`` pin counts against it.
+The worst stream input for setup is ``s_axis_tvalid`` at both corners. A negative hold time means that the data may
+change that long before the edge. With the budget's minimum input delay of 0 ns, the hold margin at the fast corner
+is the size of that figure, and any skew that brings the controller's clock earlier than the ``clk`` pin counts
+against it.
 
 6 Resets
 ========
@@ -197,7 +197,8 @@ Reset          Clock        Minimum  Clears
 =============  ===========  =======  ============================================================================
 
 In ``shift`` mode ``test_mode`` bypasses the synchronizers, so both resets act directly and are timed against
-``clk`` with the shift budget. Their removal slack at the fast corner is small, +0.027 ns from ``rst_n`` (run full-4).
+``clk`` with the shift budget. Their worst removal slack at the fast corner is +0.093 ns from ``rst_n`` (run
+full-10), after the ECO stage mended it on the sign-off parasitics.
 
 7 Port budgets
 ==============
@@ -242,7 +243,7 @@ shift   1               free         40.0 ns (25 MHz)    scan shift and capture
 through the clock mux, so ``cfg_clk`` is not used. ``scan_en`` stays free, so the capture cycle is timed as well as
 the shift.
 
-The chains hold 4,397 scan flops (run full-4). Their lengths are given in the table below (run full-4).
+The chains hold 4,397 scan flops (run full-10). Their lengths are given in the table below (run full-10).
 
 ======  ====  ====  ====  ====  ====  ====  ====  ====
 Chain   0     1     2     3     4     5     6     7
@@ -251,7 +252,7 @@ Flops   549   550   549   550   549   550   550   550
 ======  ====  ====  ====  ====  ====  ====  ====  ====
 
 Chain 0 ends with the flops of the configuration domain behind one lockup latch (sg13g2_dllrq_1). The shift
-simulation of the final netlist passes on all eight chains at these lengths (run full-4).
+simulation of the final netlist passes on all eight chains at these lengths (run full-10).
 
 9 Views
 =======
@@ -267,7 +268,7 @@ trk.gds                     layout with the six SRAMs merged, without metal fill
 trk.lef                     abstract with outline, pins, supply straps and antenna data     .
 trk_slow_1p08V_125C.lib     timing model                                                    slow, func
 trk_fast_1p32V_m40C.lib     timing model                                                    fast, func
-trk.v                       netlist                                                         .
+trk.v                       netlist with the antenna diodes                                 .
 trk_pwr.v                   netlist with supply pins, for the chip's LVS                    .
 trk_slow_1p08V_125C.spef    parasitics of the sign-off extraction                           slow, max RC
 trk_fast_1p32V_m40C.spef    parasitics of the sign-off extraction                           fast, min RC
@@ -306,14 +307,13 @@ out the derate of the output driver's change in delay with load (up to 0.06 ns a
 
 A clock-to-output arc holds one value. The slow model holds the latest arrival and the fast model the earliest, so
 hold through the outputs at the slow corner and setup through the outputs at the fast corner are optimistic at the
-chip (by up to 0.30 ns and 0.13 ns, run full-4). The resets and ``scan_in`` appear as setup arcs against their clock,
+chip (by up to 0.31 ns and 0.13 ns, run full-10). The resets and ``scan_in`` appear as setup arcs against their clock,
 derived from the SDC's one-period maximum delays. The resets have no hold arc.
 
-The check compares every port's setup, hold and clock-to-output arc with flat timing of the final netlist at the same
-corner, with the sign-off SPEF and the SDC's derates, within 10 ps. That tolerance covers the two known differences,
-the 24 antenna diodes that the database holds and the netlist leaves out, and the port wire that the model lumps into
-the pin capacitance (2.3 ps on ``done``), and it is a third of the flow's 30 ps hold margin. The worst difference
-was 1 ps at either corner (run full-4).
+The check compares every port's setup, hold and clock-to-output arc with flat timing of the netlist view at the same
+corner, with the sign-off SPEF and the SDC's derates, within 10 ps. That tolerance covers the known difference, the
+port wire that the model lumps into the pin capacitance (2.3 ps on ``done``), and it is a third of the flow's 30 ps
+hold margin. The worst difference was under 1 ps at either corner (run full-10).
 
 10 Not checked
 ==============
