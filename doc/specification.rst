@@ -495,8 +495,8 @@ preceding stages is busy.
 The RTL was frozen at commit 38adc90. A later change to the RTL needs a reason from a sign-off or flow report, a
 design review finding or a failing test, and its commit names that reason.
 
-One change followed the freeze. Commit 7059a59 gates every RTL assertion by its domain's reset, because a simulation
-from random flop values printed assertion messages before the synchronized reset had acted. It adds one flag to each
-module with assertions, which only the assertions read, and changes no other logic. Synthesis removes the flags, but
-the added declarations change the order in which Yosys maps the logic, so the synthesized netlist is not identical to
-the frozen one. Equivalence and the RTL comparison of every sign-off run cover the new netlist.
+Commit 7059a59 gated every RTL assertion by its domain's reset, because a simulation from random flop values printed
+assertion messages before the synchronized reset had acted. It added one flag to each module with assertions, which
+only the assertions read. Synthesis removes the flags, but the added declarations change the order in which Yosys maps
+the logic, and the layout of that netlist had one pin that the detailed router left unconnected. Commit 5c53b3c
+therefore restored the frozen text, and ``rtl/`` equals commit 38adc90.
