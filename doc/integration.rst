@@ -9,8 +9,10 @@ The block ``trk`` is the snapshot tracking engine of Zarzis-TRK, hardened flat o
 RM_IHPSG13_1P_512x32_c2_bm_bist SRAMs. The chip places it as a hard block, reaches every signal pin on its west edge
 and feeds it from a TopMetal2 grid that crosses the block's TopMetal1 supply straps.
 
-A figure followed by a run name, for example (run full-10), was read from the final database, the sign-off report or
-the check logs of that run. The other figures follow from the floorplan, the constraints or the kit.
+A figure followed by a run name, for example (run full-11), was read from the final database, the sign-off report or
+the check logs of that run. Run full-11 is the release run of version 1.0. It rebuilt the database of the closure run
+full-10 byte for byte, and its sign-off figures and views equal those of full-10. The other figures follow from the
+floorplan, the constraints or the kit.
 
 2 Outline and orientation
 =========================
@@ -36,14 +38,14 @@ wider than 1.3:1.
 
 The views are drawn in R0, with the signal pins on the west edge (x = 0), ``clk`` at its south end and the supply
 straps running north to south. Signals are routed on Metal2 to TopMetal1, and TopMetal1 carries 2,365 um of signal
-wire besides the straps (run full-10). The grid uses Metal1, Metal5 and TopMetal1. The chip must therefore route
+wire besides the straps (run full-11). The grid uses Metal1, Metal5 and TopMetal1. The chip must therefore route
 nothing but TopMetal2 over the block. The block draws nothing on TopMetal2, and its GDS holds no TopMetal2 shape
-(run full-10).
+(run full-11).
 
 3 Pins
 ======
 
-The signal pins are given in the table below, as read from the final database (run full-10). Pins stand 3.36 um apart
+The signal pins are given in the table below, as read from the final database (run full-11). Pins stand 3.36 um apart
 from south to north, and bit 0 of each bus is its southmost pin. Their places follow from the core's south edge
 (y 11.34 um) alone, so they do not move with the width or height of the die. The budget is the external delay of
 the functional SDC (max / min, ns, from the clock edge at the clock's pin), and the figure in brackets is that of the
@@ -88,12 +90,12 @@ the final database.
 ===========  ===========================================  ===========================================
 Figure       VSS                                          VDD
 ===========  ===========================================  ===========================================
-Straps       40 (run full-10)                             40 (run full-10)
+Straps       40 (run full-11)                             40 (run full-11)
 Width        2.20 um                                      2.20 um
 Pitch        37.80 um                                     37.80 um
 First strap  x 22.58 to 24.78 um                          x 41.48 to 43.68 um
-Last strap   x 1,496.78 to 1,498.98 um (run full-10)      x 1,515.68 to 1,517.88 um (run full-10)
-Extent       y 10.71 to 1,164.46 um (run full-10)         y 11.12 to 1,164.87 um (run full-10)
+Last strap   x 1,496.78 to 1,498.98 um (run full-11)      x 1,515.68 to 1,517.88 um (run full-11)
+Extent       y 10.71 to 1,164.46 um (run full-11)         y 11.12 to 1,164.87 um (run full-11)
 ===========  ===========================================  ===========================================
 
 The straps alternate 18.90 um apart with VSS westmost, and the first VSS strap is centred 13.60 um east of the
@@ -109,29 +111,29 @@ holds one row of five TopVia2 (0.90 um cut, 1.06 um space, 0.50 um enclosure in 
 The static drop with this feed was computed with OpenROAD's ``analyze_power_grid`` by ``make supply-study``. Each
 crossing is a source behind the 0.44 ohm of its five TopVia2, and the chip's grid is taken as ideal up to the
 crossings. The cells draw the power of the sign-off workload (the workload test at 8.503 ns), computed from its
-switching activity with the typical libraries (1.20 V, 25 C) and the typical SPEF, 34.4 mW in all (run full-4). Sheet
+switching activity with the typical libraries (1.20 V, 25 C) and the typical SPEF, 35.1 mW in all (run full-11). Sheet
 and via resistances are the maximum values of the *SG13G2 Process Specification*, sections 2.13 and 2.14. The chip
 straps of each net stand at the given pitch either centred on the length of the block's straps or half a pitch off.
 
-The worst drop at a cell supply pin is given in the table below (run full-4). The last row is the sign-off figure,
-which feeds every strap over its whole length.
+The worst drop at a cell supply pin is given in the table below (run full-11). The last row is the sign-off figure,
+which feeds every strap over its whole length, at the sign-off power of 34.9 mW.
 
 =============================  ===========  ===========  ===========  ===========  ==========
 Pitch per net                  VDD centred  VDD shifted  VSS centred  VSS shifted  Worst
 =============================  ===========  ===========  ===========  ===========  ==========
-50 um                          0.535 mV     0.541 mV     0.508 mV     0.506 mV     0.045%
-100 um                         0.555 mV     0.560 mV     0.521 mV     0.546 mV     0.047%
-200 um                         0.605 mV     0.596 mV     0.621 mV     0.603 mV     0.052%
-400 um                         0.828 mV     0.900 mV     0.799 mV     0.880 mV     0.075%
-Whole straps (sign-off)        0.517 mV     .            0.479 mV     .            0.043%
+50 um                          0.636 mV     0.635 mV     0.553 mV     0.556 mV     0.053%
+100 um                         0.659 mV     0.648 mV     0.591 mV     0.578 mV     0.055%
+200 um                         0.666 mV     0.729 mV     0.649 mV     0.679 mV     0.061%
+400 um                         0.873 mV     1.159 mV     0.901 mV     1.005 mV     0.097%
+Whole straps (sign-off)        0.616 mV     .            0.526 mV     .            0.051%
 =============================  ===========  ===========  ===========  ===========  ==========
 
 The drop that sign-off measured with ideal supplies is approached within 0.03 mV at 50 um. The chip's VDD and VSS
-straps should each be placed at a pitch of 200 um or less, which keeps the drop within 0.15 mV of the ideal feed
+straps should each be placed at a pitch of 200 um or less, which keeps the drop within 0.16 mV of the ideal feed
 whatever the alignment, with every block strap crossed five or six times. At 400 um the alignment starts to matter,
-and with the straps half a pitch off the worst drop moves to the clock root at the south-west corner. The whole block
-draws 28.5 mA at 34.2 mW, which is less than the 50 mA that the process specification allows through the five
-TopVia2 of one crossing (10 mA each).
+and with the straps half a pitch off the worst drop moves to the port hold cells at the south-west corner. The whole
+block draws 29.3 mA at the study's 35.1 mW, which is less than the 50 mA that the process specification allows
+through the five TopVia2 of one crossing (10 mA each).
 
 The kit's rule TM2.bR asks for 5.0 um between TopMetal2 lines where one of them is wider than 5.0 um and they run
 side by side for more than 50 um. The chip's 10 um straps run across the whole block, so a VDD strap and the VSS strap
@@ -142,8 +144,8 @@ the same 5.0 um from it.
 ------------------
 
 The static IR drop limit is 3% on each rail, which is 36 mV at 1.20 V. Sign-off measured 0.051% on VDD and 0.044% on
-VSS at 34.9 mW typical workload power with ideal supplies (run full-10). With the chip straps at 200 um the block's
-share was at most 0.052% on the layout of run full-4. This leaves about 2.95% of each rail, 35.4 mV, to the chip's grid between its
+VSS at 34.9 mW typical workload power with ideal supplies (run full-11). With the chip straps at 200 um the block's
+share was at most 0.061% (run full-11). This leaves about 2.94% of each rail, 35.2 mV, to the chip's grid between its
 supply and the crossings.
 
 5 Clock
@@ -151,7 +153,7 @@ supply and the crossings.
 
 The clock tree is rooted at the ``clk`` pin at the south-west corner, and its root buffer stands next to the pin. The
 insertion delay and skew from the pin, over every sink with the SRAM clock pins included, are given in the table below
-from the block's own clock check (run full-10).
+from the block's own clock check (run full-11).
 
 ======  ==========  =========  ==================
 Corner  Insertion   Skew       SRAM clock pins
@@ -162,7 +164,7 @@ fast    1.014 ns    0.187 ns   0.911 to 0.968 ns
 
 The snapshot memory controller times its stream registers against the clock root, and the port budgets count from
 the clock edge at the ``clk`` pin, so the block's insertion delay lies inside the figures below. They are the arcs of
-the timing models (run full-10), which include the block's 5% on-chip variation and no clock uncertainty. The output
+the timing models (run full-11), which include the block's 5% on-chip variation and no clock uncertainty. The output
 figures are read at 10 fF of external load.
 
 =============================================  ===========  ===========
@@ -198,28 +200,29 @@ Reset          Clock        Minimum  Clears
 
 In ``shift`` mode ``test_mode`` bypasses the synchronizers, so both resets act directly and are timed against
 ``clk`` with the shift budget. Their worst removal slack at the fast corner is +0.093 ns from ``rst_n`` (run
-full-10), after the ECO stage mended it on the sign-off parasitics.
+full-11), after the ECO stage mended it on the sign-off parasitics.
 
 7 Port budgets
 ==============
 
-The budgets by interface are given in the table below, with the worst slack at the pins (run full-4). Every input is
-driven by an sg13g2_buf_4 and every output is loaded with 10 fF in both modes. The clock uncertainty is 0.26 ns for
+The budgets by interface are given in the table below, with the worst slack at the pins (run full-11, read from the
+endpoint slacks of the sign-off timing runs). Every input is driven by an sg13g2_buf_4 and every output is loaded
+with 10 fF in both modes. The clock uncertainty is 0.26 ns for
 setup and 0.05 ns for hold on ``clk``, and 0.6 ns and 0.05 ns on ``cfg_clk``, with 5% on-chip variation. The shift
 slacks include recovery and removal.
 
 =====================  =========  ======================  ======================  ===========  ==========
 Interface              Clock      Input max / min         Output max / min        Setup, slow  Hold, fast
 =====================  =========  ======================  ======================  ===========  ==========
-Stream inputs          clk        3.4 / 0.0 ns            .                       +1.703 ns    +0.120 ns
-``s_axis_tready``      clk        .                       3.8 / 0.0 ns            +1.284 ns    +1.151 ns
-``done``               clk        .                       4.3 / 0.0 ns            +0.904 ns    +1.104 ns
-Register port inputs   cfg_clk    9.0 / 0.0 ns            .                       +4.650 ns    +1.108 ns
-Register port outputs  cfg_clk    .                       9.0 / 0.0 ns            +8.592 ns    +0.484 ns
-Resets                 .          one period, no hold     .                       +4.664 ns    .
-``scan_in`` in func    .          one period, no hold     .                       +4.546 ns    .
-Shift inputs           clk 40 ns  10.0 / 0.0 ns           .                       +23.904 ns   +0.027 ns
-Shift outputs          clk 40 ns  .                       10.0 / 0.0 ns           +26.238 ns   +1.031 ns
+Stream inputs          clk        3.4 / 0.0 ns            .                       +1.430 ns    +0.158 ns
+``s_axis_tready``      clk        .                       3.8 / 0.0 ns            +1.085 ns    +1.208 ns
+``done``               clk        .                       4.3 / 0.0 ns            +0.926 ns    +1.094 ns
+Register port inputs   cfg_clk    9.0 / 0.0 ns            .                       +4.368 ns    +1.127 ns
+Register port outputs  cfg_clk    .                       9.0 / 0.0 ns            +8.432 ns    +0.514 ns
+Resets                 .          one period, no hold     .                       +4.802 ns    .
+``scan_in`` in func    .          one period, no hold     .                       +4.229 ns    .
+Shift inputs           clk 40 ns  10.0 / 0.0 ns           .                       +23.966 ns   +0.093 ns
+Shift outputs          clk 40 ns  .                       10.0 / 0.0 ns           +25.864 ns   +1.072 ns
 =====================  =========  ======================  ======================  ===========  ==========
 
 The period that bounds each reset is that of its own clock. ``test_mode`` and ``scan_en`` must be tied low in normal
@@ -243,7 +246,7 @@ shift   1               free         40.0 ns (25 MHz)    scan shift and capture
 through the clock mux, so ``cfg_clk`` is not used. ``scan_en`` stays free, so the capture cycle is timed as well as
 the shift.
 
-The chains hold 4,397 scan flops (run full-10). Their lengths are given in the table below (run full-10).
+The chains hold 4,397 scan flops (run full-11). Their lengths are given in the table below (run full-11).
 
 ======  ====  ====  ====  ====  ====  ====  ====  ====
 Chain   0     1     2     3     4     5     6     7
@@ -252,7 +255,7 @@ Flops   549   550   549   550   549   550   550   550
 ======  ====  ====  ====  ====  ====  ====  ====  ====
 
 Chain 0 ends with the flops of the configuration domain behind one lockup latch (sg13g2_dllrq_1). The shift
-simulation of the final netlist passes on all eight chains at these lengths (run full-10).
+simulation of the final netlist passes on all eight chains at these lengths (run full-11).
 
 9 Views
 =======
@@ -307,13 +310,13 @@ out the derate of the output driver's change in delay with load (up to 0.06 ns a
 
 A clock-to-output arc holds one value. The slow model holds the latest arrival and the fast model the earliest, so
 hold through the outputs at the slow corner and setup through the outputs at the fast corner are optimistic at the
-chip (by up to 0.31 ns and 0.13 ns, run full-10). The resets and ``scan_in`` appear as setup arcs against their clock,
+chip (by up to 0.31 ns and 0.13 ns, run full-11). The resets and ``scan_in`` appear as setup arcs against their clock,
 derived from the SDC's one-period maximum delays. The resets have no hold arc.
 
 The check compares every port's setup, hold and clock-to-output arc with flat timing of the netlist view at the same
 corner, with the sign-off SPEF and the SDC's derates, within 10 ps. That tolerance covers the known difference, the
 port wire that the model lumps into the pin capacitance (2.3 ps on ``done``), and it is a third of the flow's 30 ps
-hold margin. The worst difference was under 1 ps at either corner (run full-10).
+hold margin. The worst difference was under 1 ps at either corner (run full-11).
 
 10 Not checked
 ==============
