@@ -66,7 +66,7 @@ OWN_CHECKS  = check-floorplan check-floorplan-bad \
               check-scan check-scan-bad scan-sim scan-sim-bad \
               check-clock check-clock-bad check-gds check-gds-bad check-regfile check-regfile-bad \
               count-cells count-cells-bad
-POST_CHECKS = check-sram check-sram-bad port-hold port-hold-bad views check-views check-views-bad
+POST_CHECKS = check-sram check-sram-bad port-hold port-hold-bad port-budget port-budget-bad views check-views check-views-bad
 
 signoff: eco xprop xprop-bad
 	@failed=""; \

@@ -205,8 +205,8 @@ full-11), after the ECO stage mended it on the sign-off parasitics.
 7 Port budgets
 ==============
 
-The budgets by interface are given in the table below, with the worst slack at the pins (run full-11, read from the
-endpoint slacks of the sign-off timing runs). Every input is driven by an sg13g2_buf_4 and every output is loaded
+The budgets by interface are given in the table below, with the worst slack at the pins (run full-11, read by
+``make port-budget`` from the endpoint slacks of the sign-off timing runs). Every input is driven by an sg13g2_buf_4 and every output is loaded
 with 10 fF in both modes. The clock uncertainty is 0.26 ns for
 setup and 0.05 ns for hold on ``clk``, and 0.6 ns and 0.05 ns on ``cfg_clk``, with 5% on-chip variation. The shift
 slacks include recovery and removal.

@@ -3,7 +3,7 @@
 # Reports on the final layout of the trk block
 # ------------------------------------------------------------------------------
 
-.PHONY: check-sram check-sram-bad count-cells count-cells-bad port-hold port-hold-bad
+.PHONY: check-sram check-sram-bad count-cells count-cells-bad port-hold port-hold-bad port-budget port-budget-bad
 
 # The final layout is timed with the SPEF that sign-off extracted from it, one
 # corner a session. REPORT_WORK takes the logs and reports, so that a layout
@@ -75,4 +75,32 @@ port-hold-bad:
 	    echo "port-hold-bad: the check failed for another reason"; tail -20 $(REPORT_WORK)/port_hold_bad.log; exit 1; \
 	else \
 	    echo "port-hold-bad: the check refused the moved clock root, as it should"; \
+	fi
+
+# ==============================================================================
+# Port budgets by interface
+# ==============================================================================
+
+# Reads the endpoint slacks of the sign-off run's timing (func and shift, slow
+# and fast). The bad case cuts one field from a slack row of a copy.
+PORT_BUDGET_SIGNOFF ?= $(TRK_ROOT)/build/signoff/trk
+PORT_BUDGET_BAD     ?= $(FLOW_WORK)/port_budget_bad
+
+port-budget:
+	python3 $(TRK_ROOT)/scripts/port_budget.py $(PORT_BUDGET_SIGNOFF)
+
+port-budget-bad:
+	@rm -rf $(PORT_BUDGET_BAD)
+	@for mode in func shift; do for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	    mkdir -p $(PORT_BUDGET_BAD)/timing/$$mode/$$corner; \
+	    cp $(PORT_BUDGET_SIGNOFF)/timing/$$mode/$$corner/sta.tsv $(PORT_BUDGET_BAD)/timing/$$mode/$$corner/ || exit 1; \
+	done; done
+	@awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "slack" && !cut { NF = 6; cut = 1 } { print }' \
+	    $(PORT_BUDGET_SIGNOFF)/timing/func/slow_1p08V_125C/sta.tsv > $(PORT_BUDGET_BAD)/timing/func/slow_1p08V_125C/sta.tsv
+	@if python3 $(TRK_ROOT)/scripts/port_budget.py $(PORT_BUDGET_BAD) > $(PORT_BUDGET_BAD)/port_budget_bad.log 2>&1; then \
+	    echo "port-budget-bad: the reader passed the cut row"; exit 1; \
+	elif ! grep -q "port_budget: FAIL .*sta.tsv:[0-9]*: cannot read the slack row" $(PORT_BUDGET_BAD)/port_budget_bad.log; then \
+	    echo "port-budget-bad: the reader failed for another reason"; cat $(PORT_BUDGET_BAD)/port_budget_bad.log; exit 1; \
+	else \
+	    echo "port-budget-bad: the reader refused the cut slack row, as it should"; \
 	fi
