@@ -23,12 +23,17 @@ eco-5          4e1c3cd  ECO          +0.049      0           -0.062     0       
 full-6         5ff5c87  6_final      +0.155      0           -0.066     0         0          42,244 cells, 692,159
 eco-6          9b9c234  ECO          +0.122      0           +0.014     0         not run    not read
 full-10        73ebcd2  ECO          +0.122      0           +0.013     0         0          42,358 cells, 693,607
+full-11        d7b303b  ECO          +0.122      0           +0.013     0         0          42,358 cells, 693,607
+rel-11         d7b303b  release      +0.122      0           +0.013     not read  0          693,607
 =============  =======  ===========  ==========  ==========  =========  ========  =========  ==========================
 
 Records:
 
 * *Channel count* (runs trial-8, trial-7 and trial-6) in ``channel_count.rst``.
 * *Trial placement* (run place-6) in ``trial_placement.rst``.
+* *Release 1.0* (runs full-11 and rel-11) in ``release.rst``. full-11 is the complete run of the release commit,
+  and rel-11 the sign-off command's release bars on its build. Their slack and hold figures are read as in the fourth
+  sign-off.
 * *Fourth sign-off* (runs full-5, eco-5, full-6, eco-6 and full-10) in ``fourth_signoff.rst``. Its slack is from
   ``signoff`` on the extracted layout, and its hold figure is the worst of both modes, removal included. full-5
   stopped before its sign-off run, and its figures are those of the ECO stage's extraction before the repair.
