@@ -51,10 +51,10 @@ Open at the release, none of them a sign-off miss:
 | Item | Figure | Reason |
 |---|---|---|
 | RTL assertions not gated by reset | 20 assertion messages before the resets act in the four-state power-up simulation, none after (`make xprop`) | the gated RTL's layout (run full-5) had a pin that the router left open, cause not found |
-| Control mutants 91 and 96 survive the design's own bench | 18 of 20 caught (bar 70%) | 91 changes only sample-memory reads, which the extra bench catches at the macro pins; 96 cannot act, since the back end is busy 576 cycles a block and blocks arrive at least 1,024 cycles apart |
+| Control mutants 91 and 96 survive the design's own bench | 18 of 20 caught (bar 70%) | 91 changes only sample-memory reads, which the extra bench catches at the macro pins; 96 cannot change an output, since the back end is busy 576 cycles a block and blocks arrive at least 1,024 cycles apart |
 | Butterfly saturation branch not covered | 280 of 281 branches | compressor data cannot reach it |
 | RTL comparison points on random cycles | 7 of 14,298 (`u_estimator.square_low`) rest on 20,000 random cycles | the check's proof did not decide them |
-| Cell count over the estimate | 42,358 placed cells against about 31,000 | the estimate left out tie cells (4,819), the clock tree with its gates (2,799), hold cells (1,449) and repair buffers (4,240), counted by `make count-cells`; see `runs/channel_count.rst` |
+| Cell count over the estimate | 42,358 placed cells against about 31,000 | tie cells (4,819, since every kit flop has a reset pin), the clock tree with its gates (2,799), hold and delay cells (1,449) and repair buffers (4,240) come on top of 24,560 logic cells and 4,398 flops (`make count-cells`, `runs/channel_count.rst`) |
 | Stream handshake registers far from their pins | 18 registers 981 to 1,060 um away | placed in the band near the compressor; their paths meet setup and hold |
 | Timing models with one clock-to-output value per arc | optimistic by up to 0.31 ns (hold at slow) and 0.13 ns (setup at fast) | a model per corner holds one value; integration notes, section 9.2 |
 | No Metal5 straps over the standard cells | 0.05% IR drop without them | left out of the grid (specification, section 8.4) |
