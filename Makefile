@@ -44,6 +44,8 @@ include flow/flow.mk
 include flow/reports.mk
 include flow/supply.mk
 include flow/views.mk
+include flow/recovery.mk
+include flow/margins.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration
