@@ -44,6 +44,7 @@ include flow/flow.mk
 include flow/reports.mk
 include flow/supply.mk
 include flow/views.mk
+include flow/ties.mk
 include flow/recovery.mk
 include flow/margins.mk
 
@@ -67,7 +68,7 @@ test: model-test xprop xprop-bad mutants place-gp check-floorplan check-floorpla
 OWN_CHECKS  = check-floorplan check-floorplan-bad \
               check-scan check-scan-bad scan-sim scan-sim-bad \
               check-clock check-clock-bad check-gds check-gds-bad check-regfile check-regfile-bad \
-              count-cells count-cells-bad
+              check-ties check-ties-bad count-cells count-cells-bad
 POST_CHECKS = check-sram check-sram-bad port-hold port-hold-bad port-budget port-budget-bad views check-views check-views-bad
 
 signoff: eco xprop xprop-bad

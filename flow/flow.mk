@@ -28,8 +28,8 @@ RESTART_RULES = 1_1_yosys_canonicalize.rtlil:flow/map_memories.tcl \
                 1_synth.odb:constraints/trk_func.sdc \
                 2_1_floorplan.odb:flow/outline.mk:flow/make_tracks.tcl:flow/scan_replace.tcl \
                 3_1_place_gp_skip_io.odb:flow/scan_stitch.tcl \
-                3_4_place_resized.odb:flow/repair_placed.tcl \
-                4_1_cts.odb:flow/clock_prepare.tcl:flow/clock_finish.tcl:flow/trk_flow.sdc
+                3_4_place_resized.odb:flow/repair_placed.tcl:flow/share_ties.tcl \
+                4_1_cts.odb:flow/clock_prepare.tcl:flow/clock_finish.tcl:flow/share_ties.tcl:flow/trk_flow.sdc
 
 flow-restart:
 	@for rule in $(RESTART_RULES); do \

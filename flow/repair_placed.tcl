@@ -3,6 +3,8 @@
 # Setup repair on the globally placed netlist
 # ------------------------------------------------------------------------------
 
+source [file join [file dirname [info script]] share_ties.tcl]
+
 # Placement only buffers for slew and load, so weak cells from the area mapping
 # stay on long paths. Repairing setup here lets placed timing be judged before
 # the clock tree, which repairs again with the real latencies.
