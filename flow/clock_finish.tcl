@@ -100,6 +100,115 @@ foreach macro $macros {
 }
 global_connect
 
+# Leaf buffers sized by load
+# The tree builder gives every leaf the same buffer. Each buffer that drives
+# only flops takes the smallest size that keeps the slew at its flops within
+# 0.2 ns at the slow corner.
+set sizes [lmap name {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {[ord::get_db] findMaster $name}]
+set sized {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+        continue
+    }
+    set flops 0
+    set others 0
+    foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
+            incr flops
+        } else {
+            incr others
+        }
+    }
+    if {$flops && !$others} {
+        lappend sized $inst
+        $inst swapMaster [lindex $sizes 0]
+    }
+}
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set upsized 0
+    foreach inst $sized {
+        set slew 0.0
+        foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+            }
+        }
+        set size [lsearch $sizes [$inst getMaster]]
+        if {$slew > 0.2 && $size < 2} {
+            $inst swapMaster [lindex $sizes [expr {$size + 1}]]
+            incr upsized
+        }
+    }
+    puts "clock_finish: [llength $sized] clock buffers sized, $upsized upsized in round $round"
+    if {!$upsized} {
+        break
+    }
+}
+
+# Register tree behind the gated trees
+# A gated flop is clocked through its gate and the gate's tree, so the
+# register tree, which holds the free-running flops and the SRAMs, starts
+# behind delay buffers until the mean arrivals of the two groups agree.
+proc clock_source {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        set master [[$driver getInst] getMaster]
+        if {[string match sg13g2_slgcp* [$master getName]]} {
+            return gate
+        }
+        if {[[$driver getInst] getName] eq "clock_port_root"} {
+            return port
+        }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return other
+        }
+        set net [$input getNet]
+    }
+    return root
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+set gated_pins {}
+set free_pins  {}
+foreach pin [all_registers -rise_clock clk -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    switch [clock_source $inst] {
+        gate { lappend gated_pins $pin }
+        root { lappend free_pins $pin }
+    }
+}
+set register_root [$block findNet clock_tree_regs]
+if {$register_root eq "NULL" || ![llength $gated_pins] || ![llength $free_pins]} {
+    error "clock_finish: no register tree or no gated flops to balance"
+}
+set root_buffer [[$register_root getFirstOutput] getInst]
+for {set round 0} {$round < 10} {incr round} {
+    estimate_parasitics -placement
+    set lag [expr {[mean_arrival $gated_pins] - [mean_arrival $free_pins]}]
+    puts [format "clock_finish: gated flops %.3f ns behind the register tree" $lag]
+    if {$lag < 0.07} {
+        break
+    }
+    insert_buffer -load_pins [get_pins [$root_buffer getName]/A] -buffer_cell sg13g2_buf_8 \
+        -buffer_name clock_balance -net_name clock_balance_net
+}
+
 # Hold cells on the SRAM inputs
 # The macro inputs need up to 1 ns of hold at the slow corner (A_ADDR 0.97 ns)
 # behind registers on the same leaf, so each input that a wrapper register
@@ -201,13 +310,48 @@ unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_propagated_clock [all_clocks]
 mend_hold -from [all_inputs -no_clocks]
 
+# In shift mode the register port's registers take clk from the port branch,
+# ahead of the tree, so paths from them into the clk domain are mended here
+mend_hold
+
 unset_input_delay -clock [get_clocks clk] [all_inputs]
 unset_output_delay -clock [get_clocks clk] [all_outputs]
 unset_disable_timing -from A0 -to X $test_muxes
 read_sdc $::env(TRK_CTS_SDC)
 set_propagated_clock [all_clocks]
+
+# Tie cells shared again
+# The delay cells above push neighbours aside by up to 130 um, so the tie
+# cells are grouped again around their loads' new places.
+source [file join [file dirname [info script]] share_ties.tcl]
 detailed_placement
 check_placement -verbose
+
+# Double spacing on the trunk and the tree's upper levels
+# Set once the repair is done, on every net above the clock gates that a
+# buffer of the largest size drives.
+create_ndr -name clock_double_spacing -spacing *2 -width *1
+set nets [list [[$block findBTerm clk] getNet]]
+set spaced 0
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match sg13g2_buf* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [[$inst getFirstOutput] getNet]
+        if {$output eq "NULL"} {
+            continue
+        }
+        if {[[$inst getMaster] getName] eq "sg13g2_buf_16"} {
+            assign_ndr -ndr clock_double_spacing -net [$output getName]
+            incr spaced
+        }
+        lappend nets $output
+    }
+}
+puts "clock_finish: double spacing on $spaced clock nets"
 
 estimate_parasitics -placement
 report_worst_slack -max

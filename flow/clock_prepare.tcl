@@ -22,27 +22,26 @@ foreach inst [$block getInsts] {
     puts "clock_prepare: [$inst getName]/A_CLK taken off the tree"
 }
 
-# Clock gates split and placed beside their flops
-# Each gate is copied until every copy clocks at most four flops within 40 um
-# (width plus height), which it drives directly. A gate then stays one light
-# stage ahead of its flops, and its output slew stays under 150 ps at the
-# typical corner. Eight flops, or a wide group, on the weak gate cell would
-# break that limit.
-proc split_sinks {sinks span} {
+# Clock gates copied by region, each copy with a tree of its own
+# A gate whose flops spread over the core gets a copy for each region of at
+# most 32 flops and 250 um (width plus height), placed at its flops' centre,
+# so that every gated tree is one or two buffers deep. Groups of eight flops
+# or fewer are not split, since a copy with one or two flops would drive them
+# without a buffer and clock them early.
+proc split_sinks {sinks count_limit span} {
     set count [llength $sinks]
     set xs [lmap sink $sinks {lindex $sink 1}]
     set ys [lmap sink $sinks {lindex $sink 2}]
     set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$count == 1 || ($count <= 4 && $width + $height <= $span)} {
+    if {$count <= 8 || ($count <= $count_limit && $width + $height <= $span)} {
         return [list $sinks]
     }
     set axis   [expr {$width >= $height ? 1 : 2}]
-    set groups [expr {max(2, ($count + 3) / 4)}]
-    set first  [expr {max(1, round(double($count) * ($groups / 2) / $groups))}]
     set sorted [lsort -real -index $axis $sinks]
-    return [concat [split_sinks [lrange $sorted 0 [expr {$first - 1}]] $span] \
-                   [split_sinks [lrange $sorted $first end] $span]]
+    set first  [expr {$count / 2}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$first - 1}]] $count_limit $span] \
+                   [split_sinks [lrange $sorted $first end] $count_limit $span]]
 }
 
 # Net ahead of any repeaters, so that the copies' enables get a buffer tree
@@ -73,8 +72,8 @@ set gates [lmap cell [get_cells -hierarchical -filter "is_clock_gate == 1"] {sta
 if {![llength $gates]} {
     error "clock_prepare: no clock gates found"
 }
-
-set copies 0
+set gate_nets {}
+set copies    0
 foreach gate $gates {
     set master  [$gate getMaster]
     set out_pin [$gate getFirstOutput]
@@ -89,20 +88,22 @@ foreach gate $gates {
     if {![llength $sinks]} {
         continue
     }
-    set groups [split_sinks $sinks [expr {40 * $dbu}]]
+    set groups [split_sinks $sinks 32 [expr {250 * $dbu}]]
     place_beside $gate [lindex $groups 0]
+    set base_name clock_gate_net[llength $gate_nets]
+    $out_net rename $base_name
+    lappend gate_nets $base_name
 
     set index 0
     foreach group [lrange $groups 1 end] {
         incr index
-        set name [$gate getName]_copy$index
-        set copy [odb::dbInst_create $block $master $name]
+        set copy [odb::dbInst_create $block $master [$gate getName]_copy$index]
         foreach iterm [$gate getITerms] {
             if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
                 [$copy findITerm [[$iterm getMTerm] getName]] connect [unbuffered_net [$iterm getNet]]
             }
         }
-        set net [odb::dbNet_create $block [$out_net getName]_copy$index]
+        set net [odb::dbNet_create $block ${base_name}_copy$index]
         $net setSigType CLOCK
         [$copy findITerm [[$out_pin getMTerm] getName]] connect $net
         foreach sink $group {
@@ -111,16 +112,18 @@ foreach gate $gates {
             $iterm connect $net
         }
         place_beside $copy $group
+        lappend gate_nets ${base_name}_copy$index
         incr copies
     }
 }
 global_connect
-puts "clock_prepare: [llength $gates] clock gates, $copies copies added"
+set ::env(CTS_ARGS) [string map [list "cfg_domain_clk\}" "cfg_domain_clk $gate_nets\}"] $::env(CTS_ARGS)]
+puts "clock_prepare: [llength $gates] clock gates, $copies copies added, [llength $gate_nets] gated nets get trees"
 
 # Root buffer beside the clk pin, and the trunk
 # The trunk runs north along the west strip to the middle of the band, then
 # east along the band towards the centre of the clock sinks, with a repeater
-# every 250 um. The tree builder hangs its H-tree below the last repeater and
+# every 400 um. The tree builder hangs its H-tree below the last repeater and
 # moves that repeater to the tree's centre. Cells and nets take different
 # names, since a SPEF reader takes a net node such as clock_trunk1:36 for a
 # pin of an instance of the same name.
@@ -157,14 +160,14 @@ set band_y [expr {($south_top + $north_bottom) / 2.0 / $dbu}]
 set north_leg [expr {$band_y - $root_y}]
 set length    [expr {$north_leg + $centre_x - $root_x}]
 set waypoints {}
-for {set distance 0.0} {$distance < $length} {set distance [expr {$distance + 250.0}]} {
+for {set distance 0.0} {$distance < $length} {set distance [expr {$distance + 400.0}]} {
     if {$distance <= $north_leg} {
         lappend waypoints [list $root_x [expr {$root_y + $distance}]]
     } else {
         lappend waypoints [list [expr {$root_x + $distance - $north_leg}] $band_y]
     }
 }
-if {$length - $distance + 250.0 < 125.0} {
+if {$length - $distance + 400.0 < 200.0} {
     set waypoints [lrange $waypoints 0 end-1]
 }
 lappend waypoints [list $centre_x $band_y]
@@ -191,6 +194,95 @@ foreach iterm $sinks {
     $iterm connect $clock_net
 }
 global_connect
+
+# Port branch
+# The first registers of the stream inputs, and the clock mux's test input
+# that clocks the register port's registers in shift mode, take the clock
+# from a branch of its own at the clk pin, a buffer that drives one leaf
+# buffer for each group of at most eight registers. Their clock then leads
+# the tree's by about 1.4 ns at the slow corner and 0.6 ns at the fast one,
+# and the inputs' hold needs few delay cells. Stream registers placed away
+# from the pins are moved to them.
+set nets {}
+foreach bterm [$block getBTerms] {
+    if {[string match {s_axis_t[dvl]*} [$bterm getName]] && [$bterm getIoType] eq "INPUT"} {
+        lappend nets [$bterm getNet]
+    }
+}
+set port_registers {}
+set seen [dict create]
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [dict exists $seen $inst]} {
+            continue
+        }
+        dict set seen $inst 1
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin ne "NULL"} {
+            if {[$clock_pin getNet] eq $clock_net} {
+                lappend port_registers $inst
+            }
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+            }
+        }
+    }
+}
+if {![llength $port_registers]} {
+    error "clock_prepare: no free-running register behind the stream inputs"
+}
+
+set valid_box [[lindex [[$block findBTerm s_axis_tvalid] getBPins] 0] getBBox]
+set pin_x     [expr {[$core xMin] + 40 * $dbu}]
+set pin_y     [$valid_box yMin]
+set moved 0
+foreach inst $port_registers {
+    lassign [$inst getLocation] x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) > 250 * $dbu} {
+        $inst setLocation [expr {$pin_x + ($moved % 6) * 8 * $dbu}] [expr {$pin_y + ($moved / 6) * 4 * $dbu}]
+        incr moved
+    }
+}
+
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clock_port_root]
+set port_net    [odb::dbNet_create $block clock_port_net]
+$port_net setSigType CLOCK
+[$port_buffer findITerm A] connect [$clock_port getNet]
+[$port_buffer findITerm X] connect $port_net
+$port_buffer setLocation [expr {round(($root_x + 6.0) * $dbu)}] [expr {round($root_y * $dbu)}]
+$port_buffer setPlacementStatus PLACED
+
+set sinks {}
+foreach inst $port_registers {
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    lassign [$inst getLocation] x y
+    lappend sinks [list $clock_pin $x $y]
+}
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
+set leaves 0
+foreach group [split_sinks $sinks 8 [expr {60 * $dbu}]] {
+    set leaf [odb::dbInst_create $block $leaf_master clock_port_leaf$leaves]
+    set net  [odb::dbNet_create $block clock_port_leaf_net$leaves]
+    $net setSigType CLOCK
+    [$leaf findITerm A] connect $port_net
+    [$leaf findITerm X] connect $net
+    foreach sink $group {
+        [lindex $sink 0] connect $net
+    }
+    place_beside $leaf $group
+    incr leaves
+}
+set mux_pin [[$block findInst u_cfg_clock_mux.u_cell] findITerm A1]
+$mux_pin disconnect
+$mux_pin connect $port_net
+global_connect
+puts "clock_prepare: [llength $port_registers] stream registers on $leaves port leaves and the clock mux on the port branch, $moved moved to the pins"
 
 # Legal places for the new cells
 # The tree builder files its sinks by location and drops one of two sinks on

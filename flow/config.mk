@@ -88,8 +88,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TRK_FLOW)/scan_stitch.tcl
 # Clock tree
 # ==============================================================================
 
-# The root buffer, the trunk, the gate copies and the SRAM clock pins are
-# handled around the tree builder, and timing is repaired once the SDC has
+# The root buffer, the trunk, the port branch, the gate copies and the SRAM
+# clock pins are handled around the tree builder, and timing is repaired once the SDC has
 # been read again with the tree built
 export PRE_CTS_TCL            = $(TRK_FLOW)/clock_prepare.tcl
 export POST_CTS_TCL           = $(TRK_FLOW)/clock_finish.tcl
@@ -105,13 +105,18 @@ export CAP_MARGIN         = 40
 export SETUP_SLACK_MARGIN = 0.5
 
 # Leaves of at most 8 sinks, since the kit's fanout limit of 8 holds on clock
-# nets too. Only the trunk's end and the configuration clock get a tree, as
-# the gate copies drive their flops directly. The tree gets no non-default
-# rule, which can stop the repair after it (ODB-0445).
+# nets too. The trunk's end, the port branch, the configuration clock and
+# every gate copy get a tree, which clock_prepare.tcl adds to the list. The
+# tree's inner levels take the largest buffer and its leaves the next, which
+# clock_finish.tcl then sizes by load. Dummy loads are left out, since the
+# register tree is balanced against the gated trees by delay at its root. The
+# tree gets no non-default rule, which can stop the repair after it
+# (ODB-0445).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -sink_clustering_size 8 -distance_between_buffers 200 \
                   -macro_clustering_size 8 -macro_clustering_max_diameter 100 \
-                  -apply_ndr none -clk_nets {clock_tree cfg_domain_clk}
+                  -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_16 \
+                  -dont_use_dummy_load -apply_ndr none -clk_nets {clock_tree cfg_domain_clk}
 
 # ==============================================================================
 # Routing

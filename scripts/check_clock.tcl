@@ -81,18 +81,38 @@ if {$routed && [file exists $spef] && [file mtime $spef] >= [file mtime $odb_fil
 # Sinks
 # ==============================================================================
 
-set groups [dict create flops {} gates {} srams {}]
+# Flops on the port branch are clocked early on purpose and are held to the
+# insertion cap alone, and the clock gates lead their trees, so neither
+# counts in the skew
+proc on_port_branch {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+        if {[[$driver getInst] getName] eq "clock_port_root"} {
+            return 1
+        }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL"} {
+            return 0
+        }
+        set net [$input getNet]
+    }
+    return 0
+}
+
+set groups [dict create flops {} port {} gates {} srams {}]
 
 foreach pin [all_registers -rise_clock $clock_name -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} {
         dict lappend groups srams $pin
+    } elseif {[on_port_branch $inst]} {
+        dict lappend groups port $pin
     } else {
         dict lappend groups flops $pin
     }
 }
 
-# Clock gate inputs reached by this clock. The copies of a gate all count.
+# Clock gate inputs reached by this clock
 foreach gate [get_cells -hierarchical -filter "is_clock_gate == 1"] {
     foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
         if {[get_property $pin is_clock] && [lsearch -exact [lmap found [get_property $pin clocks] {get_name $found}] $clock_name] >= 0} {
@@ -143,8 +163,10 @@ dict for {kind pins} $groups {
     set arrivals [lsort -real -index 0 $arrivals]
     puts [format "check_clock: %-6s %6d %9.3f %9.3f %9.3f" $kind [llength $pins] \
         [lindex $arrivals 0 0] [lindex $arrivals end 0] [tcl::mathfunc::max {*}$slews]]
-    lappend earliest [lindex $arrivals 0]
-    lappend latest   [lindex $arrivals end]
+    lappend latest [lindex $arrivals end]
+    if {$kind in {flops srams}} {
+        lappend earliest [lindex $arrivals 0]
+    }
 }
 
 set earliest  [lindex [lsort -real -index 0 $earliest] 0]
