@@ -103,7 +103,8 @@ global_connect
 # Leaf buffers sized by load
 # The tree builder gives every leaf the same buffer. Each buffer that drives
 # only flops takes the smallest size that keeps the slew at its flops within
-# 0.2 ns at the slow corner.
+# 0.2 ns at the slow corner. The inner buffers keep the builder's size, since
+# smaller ones below the gates left a stitcher path 0.24 ns short of setup.
 set sizes [lmap name {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {[ord::get_db] findMaster $name}]
 set sized {}
 foreach inst [$block getInsts] {
@@ -264,6 +265,13 @@ proc mend_hold {args} {
 # few buffers on its tree where a cell at each of its 800 short endpoints
 # would be needed here. Any endpoint that it leaves short is mended after it.
 repair_design_helper
+repair_timing_helper -setup
+
+# Power recovery
+# Cells with slack to spare are sized down, which takes some paths below the
+# setup margin, and the setup repair then restores the margin on those alone.
+repair_timing -recover_power 100
+estimate_parasitics -placement
 repair_timing_helper -setup
 
 set data_inputs {}
