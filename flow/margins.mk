@@ -3,13 +3,14 @@
 # Repair margins against sign-off
 # ------------------------------------------------------------------------------
 
-.PHONY: repair-margins repair-margins-bad
+.PHONY: repair-margins repair-margins-bad layer-rc layer-rc-bad
 
 MARGINS_RESULTS ?= $(FLOW_RESULTS)
 MARGINS_SIGNOFF ?= $(TRK_ROOT)/build/signoff/trk
 MARGINS_ECO     ?= $(FLOW_WORK)/eco_parasitics
 MARGINS_ECO_LOG ?= $(FLOW_WORK)/logs/ihp-sg13g2/trk/base/7_eco.log
 MARGINS_WORK    ?= $(FLOW_WORK)/repair_margins
+MARGINS_RC      ?=
 
 # Sign-off also times the typical corner, which the flow does not define
 MARGINS_TYP_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -18,7 +19,7 @@ MARGINS_TYP_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20
 MARGINS_RUN = $(call ORFS_RUN,scripts/repair_margins.tcl,repair_margins_$(1)) NUM_CORES=2 \
               RESULTS_DIR=$(MARGINS_RESULTS) LOG_DIR=$(MARGINS_WORK)/logs \
               OBJECTS_DIR=$(MARGINS_WORK)/objects REPORTS_DIR=$(MARGINS_WORK)/reports \
-              MARGIN_TABLE=$(MARGINS_WORK)/$(1).tsv
+              MARGIN_TABLE=$(MARGINS_WORK)/$(1).tsv MARGIN_RC_FILE=$(MARGINS_RC)
 
 MARGINS_READ = $(PYTHON_EXE) $(TRK_ROOT)/scripts/repair_margins.py --tables $(MARGINS_WORK) \
                --signoff $(MARGINS_SIGNOFF) --eco $(MARGINS_ECO) --eco-log $(MARGINS_ECO_LOG)
@@ -51,4 +52,37 @@ repair-margins-bad:
 	    echo "repair-margins-bad: the reader failed for another reason"; tail -20 $(MARGINS_WORK)/repair_margins_bad.log; exit 1; \
 	else \
 	    echo "repair-margins-bad: the reader refused the cut report, as it should"; \
+	fi
+
+# ==============================================================================
+# Layer RC fitted to sign-off
+# ==============================================================================
+
+LAYER_RC_WORK ?= $(FLOW_WORK)/layer_rc
+LAYER_RC_FILE ?= $(TRK_ROOT)/flow/layer_rc.tcl
+LAYER_RC_KIT   = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+LAYER_RC_FIT = $(PYTHON_EXE) $(TRK_ROOT)/scripts/fit_layer_rc.py --signoff $(MARGINS_SIGNOFF)/parasitics \
+               --lengths $(LAYER_RC_WORK) --kit $(LAYER_RC_KIT)
+
+# The global routes that the ECO leaves in the final layout are estimated one
+# layer at a time and set against sign-off's slow SPEF of the same layout
+layer-rc:
+	@mkdir -p $(LAYER_RC_WORK)
+	rm -f $(LAYER_RC_WORK)/*.spef $(LAYER_RC_WORK)/*.tsv
+	$(call ORFS_RUN,scripts/fit_layer_rc.tcl,fit_layer_rc) NUM_CORES=2 \
+	    RESULTS_DIR=$(MARGINS_RESULTS) LOG_DIR=$(LAYER_RC_WORK)/logs \
+	    OBJECTS_DIR=$(LAYER_RC_WORK)/objects REPORTS_DIR=$(LAYER_RC_WORK)/reports LENGTHS_DIR=$(LAYER_RC_WORK)
+	set -o pipefail; $(LAYER_RC_FIT) --output $(LAYER_RC_FILE) | tee $(LAYER_RC_WORK)/layer_rc.log
+
+# The fit must refuse a sign-off SPEF with a resistor line cut short
+layer-rc-bad:
+	@mkdir -p $(LAYER_RC_WORK)
+	@if $(LAYER_RC_FIT) --output $(LAYER_RC_WORK)/layer_rc_bad.tcl \
+	        --case $(TRK_ROOT)/tests/cases/layer_rc_resistor_cut.py > $(LAYER_RC_WORK)/layer_rc_bad.log 2>&1; then \
+	    echo "layer-rc-bad: the fit passed the cut SPEF line"; exit 1; \
+	elif ! grep -q "fit_layer_rc: FAIL .*: cannot read the line" $(LAYER_RC_WORK)/layer_rc_bad.log; then \
+	    echo "layer-rc-bad: the fit failed for another reason"; tail -20 $(LAYER_RC_WORK)/layer_rc_bad.log; exit 1; \
+	else \
+	    echo "layer-rc-bad: the fit refused the cut SPEF line, as it should"; \
 	fi

@@ -56,7 +56,18 @@ if {$sdc_name eq "func"} {
 } else {
     read_sdc [need_file [file join $::env(RESULTS_DIR) $sdc_name]]
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The layer RC file is chosen as the flow chooses it, unless MARGIN_RC_FILE
+# names another one to compare
+set rc_file $::env(PLATFORM_DIR)/setRC.tcl
+foreach key {MARGIN_RC_FILE LAYER_PARASITICS_FILE} {
+    if {[info exists ::env($key)] && $::env($key) ne ""} {
+        set rc_file $::env($key)
+        break
+    }
+}
+source [need_file $rc_file]
+puts "repair_margins: $view layer RC from $rc_file"
 
 # Before the tree the flow times with ideal clocks
 if {$view ne "place"} {
