@@ -105,6 +105,13 @@ read_sdc $::env(RESULTS_DIR)/6_final.sdc
 set_propagated_clock [all_clocks]
 
 detailed_placement
+
+# Tie cells shared again
+# Global routing's repair and the cells added above move some tie loads at
+# the pins by up to 50 um, so the tie cells are grouped again around their
+# loads' places, and their nets are routed anew below.
+source [file join [file dirname [info script]] share_ties.tcl]
+detailed_placement
 check_placement -verbose
 eco_report repair
 
