@@ -278,11 +278,29 @@ foreach group [split_sinks $sinks 8 [expr {60 * $dbu}]] {
     place_beside $leaf $group
     incr leaves
 }
+# The mux joins the leaf with the fewest registers, as the branch buffer
+# already drives the kit's limit of eight leaves
+set mux_net ""
+set fewest  9
+foreach iterm [$port_net getITerms] {
+    if {![$iterm isInputSignal]} {
+        continue
+    }
+    set leaf_net [[[$iterm getInst] getFirstOutput] getNet]
+    set count [expr {[llength [$leaf_net getITerms]] - 1}]
+    if {$count < $fewest} {
+        set fewest  $count
+        set mux_net $leaf_net
+    }
+}
+if {$mux_net eq "" || $fewest > 7} {
+    error "clock_prepare: no port leaf has room for the clock mux"
+}
 set mux_pin [[$block findInst u_cfg_clock_mux.u_cell] findITerm A1]
 $mux_pin disconnect
-$mux_pin connect $port_net
+$mux_pin connect $mux_net
 global_connect
-puts "clock_prepare: [llength $port_registers] stream registers on $leaves port leaves and the clock mux on the port branch, $moved moved to the pins"
+puts "clock_prepare: [llength $port_registers] stream registers and the clock mux on $leaves port leaves, $moved moved to the pins"
 
 # Legal places for the new cells
 # The tree builder files its sinks by location and drops one of two sinks on
