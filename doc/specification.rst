@@ -454,12 +454,26 @@ IR drop limit is 3% on each rail.
 9 Clock plan
 ============
 
-The clock root buffer stands at the south-west corner next to the ``clk`` pin and drives trunks along the west strip
-and the band. Leaf clusters hold at most 8 sinks, because the kit's fanout limit of 8 applies to clock nets. The
-design targets are 2.4 ns of insertion delay and 0.45 ns of skew at the slow corner, within the caps of 2.7 ns and
-0.6 ns. Skew is counted over every sink, the SRAM clock pins included. The SRAMs are not clocked early. Their input
-hold (0.97 ns for A_ADDR at the slow corner) is met with delay cells, about one sg13g2_dlygate4sd3_1 on each of the
-44 live inputs of each macro.
+The clock root buffer stands at the south-west corner next to the ``clk`` pin and drives a trunk along the west strip
+and the band to the centre of the clock sinks, with a repeater every 400 um, below which the tree is built. Leaf
+clusters hold at most 8 sinks, because the kit's fanout limit of 8 applies to clock nets. The trunk and the tree's
+upper levels use the largest buffer and are routed with double spacing. Leaf buffers that drive only flops take the
+smallest size that keeps the flops' clock slew within 0.2 ns at the slow corner.
+
+Each clock gate of the RTL drives a tree of its own, so that the clock stops below a closed gate. A gate whose flops
+spread over the core is copied once for each region of at most 32 flops and 250 um, and each copy stands among its
+flops. The free-running flops and the SRAMs sit on the register tree, which starts behind delay buffers so that its
+mean arrival matches that of the gated flops. The SRAMs are not clocked early. Their input hold (0.97 ns for A_ADDR at
+the slow corner) is met with delay cells, about one sg13g2_dlygate4sd3_1 on each of the 44 live inputs of each macro.
+
+The first registers of the stream inputs take the clock from a port branch: a buffer beside the root, fed from the
+``clk`` pin, drives one leaf buffer for each group of at most 8 of them, at the pins. The clock mux's ``clk`` input
+hangs on the same branch, so that in ``shift`` mode the register port is clocked about as early as through ``cfg_clk``.
+These registers are clocked ahead of the tree by design, so that the inputs' hold needs few delay cells.
+
+The design targets are 2.4 ns of insertion delay and 0.45 ns of skew at the slow corner, within the caps of 2.7 ns and
+0.6 ns. Skew is counted over the flops and the SRAM clock pins. The clock gates, which lead their trees, and the
+registers of the port branch are reported apart, and the port branch is held to the insertion cap alone.
 
 10 Timing budgets
 =================
