@@ -147,3 +147,8 @@ export ECO_SETUP_MARGIN = 0.1
 
 # Shift-mode input hold and removal are mended to 0.1 ns for the same reason
 export ECO_SHIFT_HOLD_MARGIN = 0.1
+
+# Slew and load are repaired on sign-off's parasitics with 10% of each limit
+# kept free
+export ECO_SLEW_MARGIN = 10
+export ECO_CAP_MARGIN  = 10

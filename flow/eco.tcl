@@ -58,6 +58,10 @@ proc mend_hold {margin args} {
 # Repair
 remove_fillers
 global_route -start_incremental
+# Slew and load on sign-off's parasitics
+# The flow's estimate reads long Metal5 nets at about half their capacitance,
+# so a weak driver on one can still break the slew limit at sign-off
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
