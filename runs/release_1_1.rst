@@ -1,0 +1,185 @@
+===========
+Release 1.1
+===========
+
+This record covers release 1.1 of the block, which recovers power and area against release 1.0 at the same function,
+clock, outline and pin map. How each change was chosen, with its gain at the tree stage, is recorded in
+``recovery.rst``. Both runs below used 8 threads.
+
+* full-16 is ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit 83fc2a4, with an empty build
+  folder. It rebuilt every stage from synthesis through the ECO stage, ran every own check and its bad case, the
+  sign-off run, the SRAM and port reports and the views, and wrote ``runs/signoff.csv``. Its sign-off run ended about 165 min after the start, in part beside other runs.
+* rel-16, ``signoff run signoff/trk.toml -j 8 --release`` on the build of full-16, was not run, since full-16 failed
+  one sign-off item (below). The ``runs/signoff.csv`` that full-16 wrote in its clone was not committed, so the file
+  still holds release 1.0's figures.
+
+.. image:: final_layout_1_1.png
+
+The picture shows the routed layout of full-16 without fill, drawn by ``scripts/layout_image.py`` from its
+``6_final.odb``. SRAMs are grey, flops blue, clock gates and their copies red, buffers and delay cells orange, and
+other logic green.
+
+.. image:: clock_tree.png
+
+The clock tree of full-16, drawn by ``scripts/clock_image.py`` from the same database, joins each clock driver to
+its loads with a straight line. Red is the root, the trunk and the tree above the gates with the register tree, blue
+the trees below the gates, black the gates and their copies, and green the port branch at the ``clk`` pin in the
+south-west corner. Flops are pale blue and the SRAMs grey.
+
+Outcome
+=======
+
+Run full-16 met every target of the release and passed every own check and its bad case, but sign-off's
+``electrical`` check failed on one net at the slow corner in both modes: the sg13g2_nor4_1 ``_64034_`` drives the
+inverted input of ``_64035_`` about 450 um away, and its slew there reached 2.67 ns against the limit of 2.507 ns.
+The flow's estimate reads long Metal5 nets at about half of sign-off's capacitance (``recovery.rst``, section 4),
+which lets such a net pass the repair at global routing and miss at sign-off; this net's own estimate was not read.
+Run rc-12, whose tree stage had no power
+recovery, had no net over the slew limit. The verdict was therefore SIGNOFF FAIL, the release bars (rel-16) were not run, and
+``signoff/pending`` lists the miss. Release 1.0 remains the signed-off release.
+
+The ECO stage now also repairs slew and load on sign-off's parasitics, keeping 10% of each limit free
+(``ECO_SLEW_MARGIN`` and ``ECO_CAP_MARGIN``), the scripted fix for such a net on the routed layout. @ECOTEST@
+
+The ECO stage of full-16 read and mended:
+
+.. code-block:: text
+
+   eco: before worst setup -0.3707 ns, worst hold 0.0031 ns, setup violations 2
+   eco: shift hold round 1, 36 endpoints short
+   eco: shift hold round 2, 0 endpoints short
+   eco: shift hold round 1, 0 endpoints short
+   share_ties: before, 590 sg13g2_tiehi and 61 sg13g2_tielo for 4819 loads
+   share_ties: after, 590 sg13g2_tiehi and 61 sg13g2_tielo, largest fanout 8
+   eco: repair worst setup 0.1734 ns, worst hold 0.0311 ns, setup violations 0
+   eco: 394 nets touched, 266 wires removed
+
+The sign-off run's lines, copied from the run's output (notes on the scan ports left out):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 198 s
+   PASS  antenna      1 of 1 items passed, 248 s
+   FAIL  electrical   17 of 19 items passed, 290 s
+           fail slew/func/slow_1p08V_125C: 2 pins over; worst _64035_/A_N 2.67 ns (at most 2.507), _64034_/Y 2.67 ns (at most 2.507)
+           fail slew/shift/slow_1p08V_125C: 2 pins over; worst _64035_/A_N 2.67 ns (at most 2.507), _64034_/Y 2.67 ns (at most 2.507)
+   PASS  slack        42 of 42 items passed, 292 s
+   PASS  clocks       13 of 13 items passed, 433 s
+           note: 50 listed registers are not held to the mean arrival
+   PASS  power        4 of 4 items passed, 485 s
+   PASS  routing      6 of 6 items passed, 567 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  ir           2 of 2 items passed, 706 s
+   PASS  lvs          10 of 10 items passed, 733 s
+   PASS  gatesim      24 of 24 items passed, 787 s
+   PASS  mutants      2 of 2 items passed, 942 s
+   PASS  drc          3 of 3 items passed, 2514 s
+   SIGNOFF FAIL trk (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Every own check passed with its bad case: floorplan, scan chains and the shift simulation, clock, GDS, register file,
+tie cells (largest fanout 8, largest distance 60.4 um against the cap of 100 um), cells by kind, SRAM paths and port
+hold.
+
+Figures
+=======
+
+The figures of release 1.0 and of full-16, from their sign-off reports and own check logs:
+
+==========================  ============  ============
+Figure                      full-11       full-16
+==========================  ============  ============
+Power                       34.87 mW      18.10 mW
+Clock network power         24.65 mW      7.98 mW
+Sequential power            8.69 mW       8.64 mW
+Combinational power         1.28 mW       1.23 mW
+SRAM power                  0.25 mW       0.25 mW
+Placed cells                42,358        36,244
+Cell area (um2)             693,607       600,554
+Die area (um2)              1,796,662     1,796,662
+Setup, func, slow           +0.122 ns     +0.185 ns
+Hold, func, fast            +0.022 ns     +0.021 ns
+Hold, shift, fast           +0.013 ns     +0.021 ns
+Removal, shift, fast        +0.093 ns     +0.056 ns
+Clock insertion, slow       2.182 ns      2.288 ns
+Clock skew, slow            0.411 ns      0.365 ns
+Clock slew, typical         99 ps         93 ps
+Phase loop setup, slow      +1.015 ns     +1.001 ns
+IR drop                     0.05%         0.061%
+Six-channel bench           25,165        25,165
+Control mutants             19 of 20      19 of 20
+Verdict                     PASS          FAIL
+==========================  ============  ============
+
+The power by cell master (sign-off's ``power/instances.tsv``, typical corner, workload activity): 4,384 scan flops
+8.60 mW, 422 sg13g2_buf_16 3.72 mW, 1,079 sg13g2_buf_4 2.60 mW, 198 sg13g2_buf_8 1.10 mW, 277 clock gates 0.57 mW,
+the SRAMs 0.25 mW, and every other master under 0.21 mW. The buffer counts hold the repair buffers of those sizes too.
+
+The worst path of each class and mode at its worst corner, from the sign-off report:
+
+=============  =====  ======  ==========  ===================================================================================
+Class          Mode   Corner  Slack (ns)  Path
+=============  =====  ======  ==========  ===================================================================================
+Setup          func   slow    +0.185      ``u_compressor.u_code_gen.g2_address[1]`` to ``u_compressor.u_code_gen.code_bits[1]``
+Hold           func   fast    +0.021      ``u_sample_mem_3.macro_write_data[26]`` to ``u_sample_mem_3.u_macro/A_DIN[26]``
+Recovery       func   slow    +0.596      ``u_engine_reset_sync.second_stage`` to ``u_stream_in.next_index[2]``
+Removal        func   fast    +0.704      ``u_cfg_reset_sync.second_stage`` to ``u_cfg_port.u_acknowledge_sync.q``
+Output setup   func   slow    +0.795      ``u_stream_in.s_axis_tready`` to ``s_axis_tready``
+Output hold    func   fast    +0.453      ``u_cfg_port.cfg_err`` to ``cfg_err``
+Setup          shift  slow    +18.059     ``scan_lockup_0_0`` to ``u_cfg_port.access_address[1]``
+Hold           shift  fast    +0.021      ``u_sample_mem_3.macro_write_data[26]`` to ``u_sample_mem_3.u_macro/A_DIN[26]``
+Recovery       shift  slow    +24.497     ``rst_n`` to ``u_stream_in.next_index[2]``
+Removal        shift  fast    +0.056      ``rst_n`` to ``u_spectrum_mem_a.read_enable``
+Output setup   shift  slow    +26.092     ``u_stream_in.s_axis_tready`` to ``s_axis_tready``
+Output hold    shift  fast    +0.600      ``u_cfg_port.cfg_err`` to ``cfg_err``
+=============  =====  ======  ==========  ===================================================================================
+
+Clock tree
+==========
+
+The clock network of full-16 by level, from ``make clock-levels`` on its ``6_final.odb``:
+
+.. code-block:: text
+
+   clock_levels: clk     level cells below above        fanout flops gated gates latch  sram dummy  masters
+   clock_levels: clk         1     2     0     2       1/4.5/8     0     0     0     0     0     0  buf_16 2
+   clock_levels: clk         2     9     0     9       1/5.8/7     0     0     0     0     0     0  buf_8 8, buf_16 1
+   clock_levels: clk         3     1     0     1       1/1.0/1    50     0     0     0     0     0  buf_16 1
+   clock_levels: clk         4     1     0     1       1/1.0/1     0     0     0     0     0     0  buf_16 1
+   clock_levels: clk         5     1     0     1       2/2.0/2     0     0     0     0     0     0  buf_16 1
+   clock_levels: clk         6     2     0     2       1/1.5/2     0     0     0     0     0     0  buf_8 1, buf_16 1
+   clock_levels: clk         7     3     0     3       1/1.0/1     0     0     0     0     0     0  buf_16 2, buf_8 1
+   clock_levels: clk         8     3     0     3       1/1.7/2     0     0     0     0     0     0  buf_16 2, buf_8 1
+   clock_levels: clk         9     5     0     5       1/1.8/2     0     0     0     0     0     0  buf_16 5
+   clock_levels: clk        10     9     0     9       2/2.0/2     0     0     0     0     0     0  buf_16 9
+   clock_levels: clk        11    18     0    18       1/3.5/4     0     0     0     0     0     0  buf_16 18
+   clock_levels: clk        12    63     0    63       1/4.4/8     0     0    10     0     0     0  buf_8 51, slgcp_1 10, buf_16 2
+   clock_levels: clk        13   278    10   268       1/1.1/4     0     0   264     0     0     0  slgcp_1 264, buf_16 14
+   clock_levels: clk        14   304   296     8       2/2.8/8     0     0     0     0     0     0  buf_16 272, buf_4 32
+   clock_levels: clk        15   718   654    64       2/4.1/7   145   145     0     0     0     0  buf_4 653, buf_16 65
+   clock_levels: clk        16   229     0   229       1/6.3/8  2686  2667     0     1     0     0  buf_4 223, buf_8 6
+   clock_levels: clk        17     0     0     0             -  1427     0     0     0     6     0  -
+   clock_levels: cfg_clk level cells below above        fanout flops gated gates latch  sram dummy  masters
+   clock_levels: cfg_clk     1     1     0     1       2/2.0/2     0     0     0     0     0     0  mux2_2 1
+   clock_levels: cfg_clk     2     2     0     2       1/1.5/2     0     0     0     0     0     0  buf_16 2
+   clock_levels: cfg_clk     3     3     0     3       1/1.7/2     0     0     0     0     0     0  buf_16 3
+   clock_levels: cfg_clk     4     5     0     5       1/2.8/6     0     0     3     0     0     0  slgcp_1 3, buf_4 2
+   clock_levels: cfg_clk     5     3     3     0       4/5.3/8    11     0     0     0     0     0  buf_16 3
+   clock_levels: cfg_clk     6    16    16     0       4/4.9/6     0     0     0     0     0     0  buf_4 16
+   clock_levels: cfg_clk     7     0     0     0             -    78    78     0     0     0     0  -
+   clock_levels: clk reaches u_cfg_clock_mux.u_cell/A1 at level 3, which only test mode selects (not followed)
+   clock_levels: clock cells by master          count  area (um2)
+   clock_levels: sg13g2_buf_4                     926     13441.1
+   clock_levels: sg13g2_buf_16                    404     18325.4
+   clock_levels: sg13g2_slgcp_1                   277      8544.0
+   clock_levels: sg13g2_buf_8                      68      1603.9
+   clock_levels: sg13g2_mux2_2                      1        20.0
+   clock_levels: total                           1676     41934.4
+   clock_levels: clock gates 277, 97 from the netlist and 180 copies (*_copyN)
+   clock_levels: dummy loads 0, 0 of them named clkload*
+   clock_levels: clk flops at levels 3 (shortest) to 17 (longest)
+   clock_levels: cfg_clk flops at levels 5 (shortest) to 7 (longest)
+
+Level 1 is the root buffer and the port branch's buffer, level 2 the trunk's first repeater and the port leaves,
+and the 50 port registers are clocked at level 3. Of the 1,676 clock cells, 960 lie below a gate. Against full-11's
+2,799 clock cells (1,845 gate cells and 777 sg13g2_buf_16 among them, all toggling with the clock), the network holds
+277 gate cells and 404 sg13g2_buf_16, 272 of which are roots of gated trees.

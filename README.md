@@ -5,60 +5,76 @@ Zarzis-TRK is the snapshot tracking engine of a GNSS asset-tracker receiver. It 
 them with a 64-point zoom FFT, estimates the peak's frequency and phase and adds the four blocks coherently. It is
 hardened flat as the block `trk` on IHP SG13G2 at 117.6 MHz with six 512x32 SRAMs and six channels.
 
-![Routed layout of release 1.0 (run full-11), without fill](runs/final_layout.png)
+![Routed layout of release 1.1 (run full-16), without fill](runs/final_layout_1_1.png)
 
 ## Targets and results
 
-Release 1.0 is commit d7b303b. The figures come from its release run full-11, a complete
-`make signoff SIGNOFF_ARGS=--record` from a fresh clone of that commit, followed by
-`signoff run signoff/trk.toml --release` on its build (run rel-11), unless the Run column names another run. Both ended
-**SIGNOFF PASS**, every own check passed, and `signoff/pending` is empty. Run full-11 rebuilt the layout of the
-closure run full-10 (commit 73ebcd2) byte for byte. The runs are recorded in `runs/`, the release in
-`runs/release.rst`.
+Release 1.0 (commit d7b303b, runs full-11 and rel-11) is the signed-off release. Release 1.1 recovers power and area
+at the same function, clock, outline and pin map, and is not signed off yet: its run full-16, a complete
+`make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit 83fc2a4, met every target below and passed every
+own check and the views, but ended **SIGNOFF FAIL** on one item of sign-off's electrical check (the slew of one net,
+2.67 ns against 2.507 ns at the slow corner), which `signoff/pending` lists. The ECO stage now repairs slew and load
+on sign-off's parasitics; @ECOTEST@ The release run of version 1.1 is still to be made. The runs are recorded in
+`runs/release_1_1.rst` and `runs/recovery.rst`, and release 1.0 in `runs/release.rst`.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Release 1.0 (full-11) | full-16 |
 |---|---|---|---|
-| Core clock, setup at slow | 8.503 ns (117.6 MHz) | +0.122 ns worst slack | full-11 |
-| Placed timing within 5% of the period | WNS -0.43 ns or better | +0.01 ns (flow report after detailed placement) | full-11 |
-| Hold, func | met at every corner | +0.022 ns at fast | full-11 |
-| Hold and removal, shift | met at every corner | +0.013 ns hold and +0.093 ns removal at fast | full-11 |
-| Phase loop slack | reported at both corners | +1.015 ns setup at slow, +5.346 ns at fast, +0.338 ns hold at fast | full-11 |
-| SRAM read and input paths | reported | read +0.410 ns at slow; input hold +0.022 ns (A_ADDR) and +0.024 ns (A_DIN) at fast; input setup +6.072 ns (routed layout, sign-off SPEF) | full-11 |
-| Clock insertion and skew | 2.7 ns and 0.6 ns caps | 2.182 ns and 0.411 ns at slow, 1.014 ns and 0.187 ns at fast | full-11 |
-| Snapshot throughput, eight channels | under 34,000 cycles | 33,357 cycles (`make bench-eight` on the frozen RTL) | commit 07a00ae |
-| Snapshot throughput, six channels (built) | under 34,000 cycles | 25,165 cycles | full-11 |
-| Size | about 31,000 placed cells | 42,358 placed cells, 693,607 um2 (by kind: `runs/channel_count.rst`) | full-11 |
-| Outline | 1.3:1 at 53% starting utilization | die 1,528.32 x 1,175.58 um (1.3001), core 1,508.16 x 1,152.90 um at 52.97% | full-11 |
-| Outline goal | die area at most 1,800,000 um2 | 1,796,662 um2 | full-11 |
-| Pins | west edge, `clk` at the south-west corner | `make check-floorplan` passes | full-11 |
-| Layers | Metal1 to TopMetal1, none on TopMetal2 | no TopMetal2 wire; `make check-gds` passes | full-11 |
-| DRC, LVS, antennas, routing | clean | clean (SRAMs as black boxes, density not checked) | full-11 |
-| Scan | eight chains within 10% | 4,397 flops in 8 chains of 549 to 550; shift simulation passes on the final netlist | full-11 |
-| Static IR drop | 3% per rail | 0.05% (0.62 mV) at 34.9 mW | full-11 |
-| Register file | area reported | 2,161 cells, 73,623 um2 | full-11 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin map | built by `make views`; `make check-views` passes, models within 1 ps of flat timing | full-11 |
-| Release bars | coverage 90%, mutants 85% and 70% in control, by the design's own bench | lines 760 of 760, branches 280 of 281, mutants 30 of 30 and 18 of 20 in control | rel-11 |
+| Core clock, setup at slow | 8.503 ns (117.6 MHz) | +0.122 ns | +0.185 ns |
+| Placed timing within 5% of the period | WNS -0.43 ns or better | +0.01 ns | +0.02 ns (flow report after detailed placement) |
+| Hold, func | met at every corner | +0.022 ns at fast | +0.021 ns at fast |
+| Hold and removal, shift | met at every corner | +0.013 ns and +0.093 ns at fast | +0.021 ns and +0.056 ns at fast |
+| Phase loop slack | reported at both corners | +1.015 ns setup at slow, +0.338 ns hold at fast | +1.001 ns setup at slow, +0.323 ns hold at fast |
+| Clock insertion and skew | 2.7 ns and 0.6 ns caps | 2.182 ns and 0.411 ns at slow | 2.288 ns and 0.365 ns at slow, 1.031 ns and 0.150 ns at fast (port branch 0.341 to 0.383 ns at slow, not in the skew) |
+| Power, sign-off workload | 22.5 mW at most for release 1.1 | 34.87 mW | 18.10 mW |
+| Clock network power | 12.0 mW at most for release 1.1 | 24.65 mW | 7.98 mW |
+| Placed cells | about 31,000; 37,500 at most for release 1.1 | 42,358 | 36,244 |
+| Cell area | 620,000 um2 at most for release 1.1 | 693,607 um2 | 600,554 um2 |
+| Snapshot throughput, six channels (built) | under 34,000 cycles | 25,165 cycles | 25,165 cycles |
+| Snapshot throughput, eight channels | under 34,000 cycles | 33,357 cycles (`make bench-eight`, commit 07a00ae) | not run again |
+| Outline, pins and layers | 1.3:1, west-edge pins, nothing on TopMetal2 | die 1,528.32 x 1,175.58 um | the same die, pins and supply straps; `make check-floorplan` and `make check-gds` pass |
+| DRC, LVS, antennas, routing | clean | clean | clean (SRAMs as black boxes, density not checked) |
+| Scan | eight chains within 10% | 4,397 flops in 8 chains of 549 to 550 | the same; shift simulation passes |
+| Static IR drop | 3% per rail | 0.05% | 0.061% |
+| Electrical (slew, load, fanout) | the kit's and the SDC's limits | met | one net over the slew limit at slow (2.67 ns against 2.507 ns) |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin map | built; `make check-views` passes | @VIEWS@ |
 
-## Release 1.0
+## Release 1.1
 
-Signed off at commit d7b303b (runs full-11 and rel-11, SIGNOFF PASS in both): function (bench, coverage, mutants,
-gate simulation, equivalence and RTL comparison), structure and crossings, timing in `func` and `shift` at the slow,
-typical and fast corners, DRC, LVS, antennas and routing, power and IR drop, the outline and throughput goals, and the
-recorded figures. Every own check and its bad case passed, and the hand-off views were built and checked.
+Release 1.1 (in progress) keeps the function, the clock, the outline and the pin map of release 1.0 and recovers power and area
+(`runs/recovery.rst`):
 
-Open at the release, none of them a sign-off miss:
+- The clock gates do the gating. Each gate of the RTL drives a tree of its own, copied once for each region of at
+  most 32 flops and 250 um, so that the clock stops below a closed gate. Leaf buffers are sized by load, the tree
+  builder's dummy loads are gone, and the register tree starts behind delay buffers that match the gated trees' mean
+  arrival. The trunk and the tree's upper levels keep the largest buffer and are routed with double spacing.
+- Tie cells are shared: each drives at most eight loads, grouped within 30 um and held to 100 um by
+  `make check-ties`.
+- The stream inputs' first registers, and the clock mux's test input, hang on a port branch at the `clk` pin, so
+  that input hold needs few delay cells. The 18 stream handshake registers now stand at their pins.
+- The tree stage recovers power on cells with slack to spare and then restores the setup margin.
+
+Open in release 1.1:
 
 | Item | Figure | Reason |
 |---|---|---|
+| Slew over the limit on one net | 2.67 ns against 2.507 ns at the slow corner on `_64034_/Y` to `_64035_/A_N` (run full-16) | a weak driver on a net of about 450 um; the flow's estimate reads long Metal5 nets at about half of sign-off's capacitance. The ECO stage now repairs slew and load on sign-off's parasitics, not yet in a complete run |
+| Repair margins not lowered | slew and load 40%, setup 0.5 ns, as in release 1.0 | with the kit's layer RC, sign-off's slew and load exceed the global-route estimate by up to 2.9 and 3.0 times on single nets (run full-11), and a layer RC fitted to sign-off (`make layer-rc`) still asks for 45%, 47% and 0.63 ns; the flow does not read the fitted file yet (`runs/recovery.rst`, section 4) |
+| Largest buffer at the gated trees' roots | 272 sg13g2_buf_16 below the gates, about 12,300 um2 | the tree builder sizes them as inner buffers; sized down, they left a stitcher path 0.24 ns short of setup at the tree stage (`runs/recovery.rst`, section 1) |
+| Power recovery saves area, not power | 614 cells resized and 2,050 um2 less at the tree stage (trial K3 in `runs/recovery.rst`), power within the estimate's resolution | combinational logic takes about 1.2 mW of the block's power |
 | RTL assertions not gated by reset | 20 assertion messages before the resets act in the four-state power-up simulation, none after (`make xprop`) | the gated RTL's layout (run full-5) had a pin that the router left open, cause not found |
-| Control mutants 91 and 96 survive the design's own bench | 18 of 20 caught (bar 70%) | 91 changes only sample-memory reads, which the extra bench catches at the macro pins; 96 cannot change an output, since the back end is busy 576 cycles a block and blocks arrive at least 1,024 cycles apart |
+| Control mutants 91 and 96 survive the design's own bench | 18 of 20 caught by the design's own bench at release 1.0 (run rel-11); the release bars of version 1.1 were not run | 91 changes only sample-memory reads, which the extra bench catches at the macro pins; 96 cannot change an output, since the back end is busy 576 cycles a block and blocks arrive at least 1,024 cycles apart |
 | Butterfly saturation branch not covered | 280 of 281 branches | compressor data cannot reach it |
 | RTL comparison points on random cycles | 7 of 14,298 (`u_estimator.square_low`) rest on 20,000 random cycles | the check's proof did not decide them |
-| Cell count over the estimate | 42,358 placed cells against about 31,000 | tie cells (4,819, since every kit flop has a reset pin), the clock tree with its gates (2,799), hold and delay cells (1,449) and repair buffers (4,240) come on top of 24,560 logic cells and 4,398 flops (`make count-cells`, `runs/channel_count.rst`) |
-| Stream handshake registers far from their pins | 18 registers 981 to 1,060 um away | placed in the band near the compressor; their paths meet setup and hold |
-| Timing models with one clock-to-output value per arc | optimistic by up to 0.31 ns (hold at slow) and 0.13 ns (setup at fast) | a model per corner holds one value; integration notes, section 9.2 |
-| No Metal5 straps over the standard cells | 0.05% IR drop without them | left out of the grid (specification, section 8.4) |
+| Cell count over the estimate | 36,244 placed cells against about 31,000 (run full-16) | flops (4,398), the clock tree with its gates, hold and delay cells, repair buffers and tie cells come on top of 24,560 logic cells (`make count-cells`) |
+| Timing models with one clock-to-output value per arc | optimistic by up to 0.31 ns (hold at slow) and 0.13 ns (setup at fast) in release 1.0 (run full-11) | a model per corner holds one value; integration notes, section 9.2 |
+| No Metal5 straps over the standard cells | 0.061% IR drop without them (run full-16) | left out of the grid (specification, section 8.4) |
 | Density, and the SRAMs' inside at DRC and LVS | not checked | no fill is inserted; the SRAMs are the kit's macros, read as black boxes |
+
+## Release 1.0
+
+Release 1.0 is commit d7b303b, signed off by runs full-11 and rel-11 (SIGNOFF PASS in both, `runs/release.rst`) at
+34.87 mW, 42,358 placed cells and 693,607 um2. It stays buildable from that commit with
+`make signoff SIGNOFF_ARGS=--record`, which rebuilds its layout byte for byte.
 
 ## Hand-off views
 
@@ -98,14 +114,23 @@ Closed:
   grid and clock layout on the 1.3:1 die, scan stitching by location, and a scripted ECO stage that repairs timing
   and mends shift-mode input hold on the parasitics that sign-off extracts.
 - The project's own checks (floorplan with the die's ratio, scan chains, scan shift simulation, clock insertion and
-  skew, TopMetal2 in the GDS, register file and phase loop, cells by kind, SRAM paths, port hold, views), each with
-  a bad case that it must fail.
+  skew, TopMetal2 in the GDS, register file and phase loop, shared tie cells, cells by kind, SRAM paths, port hold,
+  views), each with a bad case that it must fail.
+- Reports for power and area work: the clock network by level (`make clock-levels`), typical-corner power at any
+  stage with a sign-off run's workload (`make power-estimate`), the repair margins against sign-off
+  (`make repair-margins`) and a layer RC fitted to sign-off's extraction (`make layer-rc`).
 - Hand-off views and their check (`make views`, `make check-views`).
 - `make signoff SIGNOFF_ARGS=--record` from a fresh clone reaches GDS, SIGNOFF PASS in both modes at every corner,
-  every own check and the views (runs full-10 and full-11).
+  every own check and the views (runs full-10, full-11 and full-16).
 - Release 1.0: `signoff run --release` on the build of full-11 ended SIGNOFF PASS (run rel-11, `runs/release.rst`).
+- The flow of release 1.1: the clock gates gate their own trees, tie cells are shared, the stream inputs' first
+  registers sit on a port branch at their pins and the tree stage recovers power. Run full-16 met every release 1.1
+  target with it (`runs/release_1_1.rst`, `runs/recovery.rst`).
 
 Open:
+- Release 1.1 is not signed off. Run full-16 ended SIGNOFF FAIL on the slew of one net (listed in
+  `signoff/pending`). The ECO stage now repairs slew and load on sign-off's parasitics, which no complete run has
+  used yet.
 - The RTL assertions are not gated by reset, so a simulation that starts from random flop values prints them in the
   first cycles before the engine reset acts. The gated RTL (commit 7059a59) passed its own random-start and
   planted-violation bench, but Yosys maps its netlist differently, and that layout (run full-5) had one pin that the
@@ -117,11 +142,14 @@ Open:
 - The uncovered branch is the saturation arm of the butterfly's twiddle product, which compressor data cannot reach.
 - The RTL comparison proves all but seven compare points (`u_estimator.square_low`), which rest on 20,000 random
   cycles.
-- The placed cell count exceeds the 31,000 estimate (42,358 cells in run full-11; the 42,026 of run full-4 are
-  counted by kind in `runs/channel_count.rst`, with a corrected estimate of about 42,000 at six channels).
-- The 18 registers behind `s_axis_tvalid` and `s_axis_tlast` are placed in the band near the compressor, 981 to
-  1,060 um from their pins, not in the south-west as the specification, section 8.2, plans (run full-11,
-  `make port-hold`). Their input paths meet setup and hold.
+- The placed cell count exceeds the 31,000 estimate (36,244 cells in run full-16; the 42,026 of run full-4 are
+  counted by kind in `runs/channel_count.rst`).
+- The repair margins stay at 40% of the slew and load limits and 0.5 ns of setup: measured against sign-off, the
+  flow's estimate leaves no room to lower them, and the layer RC fitted to sign-off is not yet read by the flow
+  (`runs/recovery.rst`, section 4).
+- The roots of the gated trees keep the largest buffer (272 sg13g2_buf_16), since smaller ones left a stitcher path
+  short of setup at the tree stage. The power recovery of the tree stage saves area (about 2,000 um2) but no
+  measurable power.
 - Each clock-to-output arc of the timing models holds one value, so hold through the outputs at the slow corner and
   setup through the outputs at the fast corner are optimistic at the chip (integration notes, section 9.2).
 - Metal5 straps over the standard cells were left out of the grid (see the specification, section 8.4).
