@@ -8,7 +8,7 @@ clock, outline and pin map. How each change was chosen, with its gain at the tre
 
 * full-16 is ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit 83fc2a4, with an empty build
   folder. It rebuilt every stage from synthesis through the ECO stage, ran every own check and its bad case, the
-  sign-off run, the SRAM and port reports and the views, and wrote ``runs/signoff.csv``. Its sign-off run ended about 165 min after the start, in part beside other runs.
+  sign-off run, the SRAM and port reports and the views, and wrote ``runs/signoff.csv``. It took 171 min, in part beside other runs, and ended with ``make signoff: failed: signoff``, every other target having passed.
 * rel-16, ``signoff run signoff/trk.toml -j 8 --release`` on the build of full-16, was not run, since full-16 failed
   one sign-off item (below). The ``runs/signoff.csv`` that full-16 wrote in its clone was not committed, so the file
   still holds release 1.0's figures.
@@ -39,7 +39,11 @@ recovery, had no net over the slew limit. The verdict was therefore SIGNOFF FAIL
 ``signoff/pending`` lists the miss. Release 1.0 remains the signed-off release.
 
 The ECO stage now also repairs slew and load on sign-off's parasitics, keeping 10% of each limit free
-(``ECO_SLEW_MARGIN`` and ``ECO_CAP_MARGIN``), the scripted fix for such a net on the routed layout. @ECOTEST@
+(``ECO_SLEW_MARGIN`` and ``ECO_CAP_MARGIN``), the scripted fix for such a net on the routed layout. Run eco-16 applied the ECO stage with this repair to
+full-16's final layout (``make eco`` on a copy of its build, 4 threads). Its repair found one slew, two load and five
+fanout violations (the resizer's count) within the 10% margins, resized one cell and added seven buffers on eight nets, and ended its repair
+at +0.185 ns of setup and +0.031 ns of hold on sign-off's parasitics. Its routing was still running, and no sign-off
+check had read its result, when this record was written.
 
 The ECO stage of full-16 read and mended:
 

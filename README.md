@@ -14,7 +14,7 @@ at the same function, clock, outline and pin map, and is not signed off yet: its
 `make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit 83fc2a4, met every target below and passed every
 own check and the views, but ended **SIGNOFF FAIL** on one item of sign-off's electrical check (the slew of one net,
 2.67 ns against 2.507 ns at the slow corner), which `signoff/pending` lists. The ECO stage now repairs slew and load
-on sign-off's parasitics; @ECOTEST@ The release run of version 1.1 is still to be made. The runs are recorded in
+on sign-off's parasitics. Run on full-16's routed layout (run eco-16) it found one slew violation within its 10% margin, resized one cell and added seven buffers; its routing and a sign-off check of the result had not finished when this was written. The release run of version 1.1 is still to be made. The runs are recorded in
 `runs/release_1_1.rst` and `runs/recovery.rst`, and release 1.0 in `runs/release.rst`.
 
 | Target | Specification | Release 1.0 (full-11) | full-16 |
@@ -36,7 +36,7 @@ on sign-off's parasitics; @ECOTEST@ The release run of version 1.1 is still to b
 | Scan | eight chains within 10% | 4,397 flops in 8 chains of 549 to 550 | the same; shift simulation passes |
 | Static IR drop | 3% per rail | 0.05% | 0.061% |
 | Electrical (slew, load, fanout) | the kit's and the SDC's limits | met | one net over the slew limit at slow (2.67 ns against 2.507 ns) |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin map | built; `make check-views` passes | @VIEWS@ |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin map | built; `make check-views` passes | built; `make check-views` passes |
 
 ## Release 1.1
 
