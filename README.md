@@ -170,10 +170,15 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus
 | `make cases` | Regenerates `tests/cases/` from the model |
 | `make place` | Synthesis through detailed placement in `build/flow/` |
 | `make finish` | Through routing to `6_final.gds` |
-| `make eco` | Extracts the routed layout with `signoff`, repairs timing and mends shift-mode input hold on that SPEF, and writes the final report and GDS again |
+| `make eco` | Extracts the routed layout with `signoff`, repairs slew, load and timing and mends shift-mode hold on that SPEF, groups the tie cells again, and writes the final report and GDS again |
 | `make signoff` | Rebuilds everything through the ECO stage, runs every own check, the full `signoff run`, the SRAM and port reports and the views; fails if any fails. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make views` | The hand-off views from the signed-off database, and `make check-views` their check |
 | `make count-cells` | The final layout's cells by kind |
+| `make check-ties` | Every tie cell's fanout and distance to its loads |
+| `make clock-levels` | The clock network by level, of the stage that `CHECK_ODB` names |
+| `make power-estimate` | Typical-corner power of a stage with a sign-off run's workload activity |
+| `make repair-margins` | How far sign-off's slew, load and setup differ from the flow's estimates |
+| `make layer-rc` | A layer RC fitted to sign-off's extraction of a routed layout (`flow/layer_rc.tcl`) |
 | `make port-budget` | The worst slack at the pins by interface, from the sign-off run's endpoint slacks |
 | `make supply-study` | The drop with the block fed from chip straps at several pitches |
 | `make outline` | Sizes the outline from a new synthesis into `flow/outline.mk` |
