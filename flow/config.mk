@@ -152,3 +152,6 @@ export ECO_SHIFT_HOLD_MARGIN = 0.1
 # kept free
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN  = 10
+# The kit's fanout limit (default_max_fanout of its Liberty), against which
+# the ECO stage counts a net's loads without its antenna diodes
+export ECO_MAX_FANOUT  = 8

@@ -55,14 +55,60 @@ proc mend_hold {margin args} {
     error "eco: endpoints still short of shift hold after 8 rounds"
 }
 
+# Nets over the fanout limit only by their antenna diodes
+# The resizer counts an antenna diode's pin as a load, and sign-off does not.
+# A net that the antenna repair gave diodes can so read 10 or 11 loads where
+# 8 or fewer are cells, and repair_design then splits it with a buffer whose
+# new net has no sign-off parasitics. It sized such a buffer on the wire-load
+# model: an sg13g2_buf_1 drove 333 fF at sign-off and a register read path
+# missed setup by 0.59 ns. These nets are held from repair_design.
+proc diode_fanout_nets {block max_fanout} {
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set loads 0
+        set cells 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            incr loads
+            if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+                incr cells
+            }
+        }
+        if {$loads > $max_fanout && $cells <= $max_fanout} {
+            lappend nets [$net getName]
+        }
+    }
+    return $nets
+}
+
 # Repair
 remove_fillers
 global_route -start_incremental
 # Slew and load on sign-off's parasitics
 # The flow's estimate reads long Metal5 nets at about half their capacitance,
-# so a weak driver on one can still break the slew limit at sign-off
+# so a weak driver on one can still break the slew limit at sign-off.
+# Nets that the repair creates have no sign-off parasitics, so its new buffers
+# are taken from sg13g2_buf_4 up, strong enough for any net of the block.
+set diode_nets [diode_fanout_nets $block $::env(ECO_MAX_FANOUT)]
+puts "eco: [llength $diode_nets] nets over fanout $::env(ECO_MAX_FANOUT) only by antenna diodes, held from repair_design"
+if {[llength $diode_nets]} {
+    set_dont_touch [get_nets $diode_nets]
+}
+set weak_buffers [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}]
+set_dont_use $weak_buffers
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+unset_dont_use $weak_buffers
+if {[llength $diode_nets]} {
+    unset_dont_touch [get_nets $diode_nets]
+}
+# Setup repair by sizing and pin swaps only, so that it adds no net without
+# sign-off parasitics
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Shift mode hold and removal at the inputs
