@@ -80,7 +80,7 @@ proc diode_fanout_nets {block max_fanout} {
             }
         }
         if {$loads > $max_fanout && $cells <= $max_fanout} {
-            lappend nets [$net getName]
+            lappend nets $net
         }
     }
     return $nets
@@ -93,18 +93,21 @@ global_route -start_incremental
 # The flow's estimate reads long Metal5 nets at about half their capacitance,
 # so a weak driver on one can still break the slew limit at sign-off.
 # Nets that the repair creates have no sign-off parasitics, so its new buffers
-# are taken from sg13g2_buf_4 up, strong enough for any net of the block.
+# are taken from sg13g2_buf_4 up, strong enough for any net of the block;
+# without the delay cells, which the resizer otherwise takes as buffers.
+# The nets are held by the database's flag, since escaped names such as
+# result_i\[0\] are not found by get_nets.
 set diode_nets [diode_fanout_nets $block $::env(ECO_MAX_FANOUT)]
 puts "eco: [llength $diode_nets] nets over fanout $::env(ECO_MAX_FANOUT) only by antenna diodes, held from repair_design"
-if {[llength $diode_nets]} {
-    set_dont_touch [get_nets $diode_nets]
+foreach net $diode_nets {
+    $net setDoNotTouch 1
 }
-set weak_buffers [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}]
+set weak_buffers [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2 */sg13g2_dlygate*}]
 set_dont_use $weak_buffers
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 unset_dont_use $weak_buffers
-if {[llength $diode_nets]} {
-    unset_dont_touch [get_nets $diode_nets]
+foreach net $diode_nets {
+    $net setDoNotTouch 0
 }
 # Setup repair by sizing and pin swaps only, so that it adds no net without
 # sign-off parasitics
