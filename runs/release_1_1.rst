@@ -38,12 +38,22 @@ Run rc-12, whose tree stage had no power
 recovery, had no net over the slew limit. The verdict was therefore SIGNOFF FAIL, the release bars (rel-16) were not run, and
 ``signoff/pending`` lists the miss. Release 1.0 remains the signed-off release.
 
-The ECO stage now also repairs slew and load on sign-off's parasitics, keeping 10% of each limit free
-(``ECO_SLEW_MARGIN`` and ``ECO_CAP_MARGIN``), the scripted fix for such a net on the routed layout. Run eco-16 applied the ECO stage with this repair to
-full-16's final layout (``make eco`` on a copy of its build, 4 threads). Its repair found one slew, two load and five
-fanout violations (the resizer's count) within the 10% margins, resized one cell and added seven buffers on eight nets, and ended its repair
-at +0.185 ns of setup and +0.031 ns of hold on sign-off's parasitics. Its routing was still running, and no sign-off
-check had read its result, when this record was written.
+The ECO stage then also repaired slew and load on sign-off's parasitics, keeping 10% of each limit free
+(``ECO_SLEW_MARGIN`` and ``ECO_CAP_MARGIN``, commit 3223d58). Run eco-16 applied that stage to full-16's final layout
+(``make eco`` on a copy of its build, 6 threads) and ran ``signoff run`` on the result (6 threads, without
+``--record``). The repair found one slew, two load and five fanout violations (the resizer's count), resized one cell
+and added seven buffers on eight nets, and read +0.185 ns of setup and +0.031 ns of hold on sign-off's parasitics.
+Sign-off read otherwise: SIGNOFF FAIL, 26 passed, with ``electrical`` failing on 333.1 fF against 300 fF at the new
+sg13g2_buf_1 ``fanout9956`` (slow and typical corners, both modes) and ``slack`` on -0.589 ns of setup at slow from
+``u_regs.address[9]`` to ``u_regs.access_read_data[24]`` (4 endpoints, -1.552 ns in all). The five fanout violations
+were nets of 10 or 11 pins of which 4 to 6 are antenna diodes, which the resizer counts as loads and sign-off does
+not, and the buffers that split them were sized on the Liberty's wire-load model, since a net that the repair creates
+has no sign-off parasitics. Run full-17, a fresh clone of b5340ed with that stage, was stopped in its ECO stage; its
+layout before the repair equalled full-16's (the same -0.3707 ns and +0.0031 ns read from its extraction).
+
+The ECO stage now holds nets that are over the fanout limit only by antenna diodes from ``repair_design``, takes its
+new buffers from sg13g2_buf_4 up without the delay cells, and repairs setup by sizing and pin swaps only, so that it
+adds no net without sign-off parasitics but its hold and delay cells (commits 6930fc1 and cc84cbb).
 
 The ECO stage of full-16 read and mended:
 

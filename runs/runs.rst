@@ -27,14 +27,17 @@ full-11        d7b303b  ECO          +0.122      0           +0.013     0       
 rel-11         d7b303b  release      +0.122      0           +0.013     not read  0          693,607
 rc-12          6770186  ECO          +0.309      0           +0.029     0         0          36,257 cells, 602,562
 full-16        83fc2a4  ECO          +0.185      0           +0.021     0         0          36,244 cells, 600,554
-eco-16         3223d58  ECO          +0.185      0           +0.031     not run   not run    not read
+eco-16         3223d58  ECO          -0.589      -1.552      +0.031     0         0          36,272 cells, 600,915
+full-17        b5340ed  ECO stopped  -0.371      -0.7        +0.003     0         not run    not read
 =============  =======  ===========  ==========  ==========  =========  ========  =========  ==========================
 
 Records:
 
-* *Release 1.1* (runs rc-12, full-16 and eco-16) in ``release_1_1.rst``, and the tree-stage trials that chose its
+* *Release 1.1* (runs rc-12, full-16, eco-16 and full-17) in ``release_1_1.rst``, and the tree-stage trials that chose its
   clock network, tie cells, port branch and power recovery in ``recovery.rst``. Slack and hold are read as in the
-  fourth sign-off, but eco-16's come from its own repair report on sign-off's parasitics. Runs full-13 to full-15 were stopped before their sign-off and decided nothing.
+  fourth sign-off. eco-16's are from ``signoff`` on its layout. full-17 was stopped in its ECO stage once eco-16's
+  sign-off had failed, and its figures are those of the ECO stage's extraction before the repair. Runs full-13 to
+  full-15 were stopped before their sign-off and decided nothing.
 * *Channel count* (runs trial-8, trial-7 and trial-6) in ``channel_count.rst``.
 * *Trial placement* (run place-6) in ``trial_placement.rst``.
 * *Release 1.0* (runs full-11 and rel-11) in ``release.rst``. full-11 is the complete run of the release commit,
