@@ -9,10 +9,10 @@ The block ``trk`` is the snapshot tracking engine of Zarzis-TRK, hardened flat o
 RM_IHPSG13_1P_512x32_c2_bm_bist SRAMs. The chip places it as a hard block, reaches every signal pin on its west edge
 and feeds it from a TopMetal2 grid that crosses the block's TopMetal1 supply straps.
 
-A figure followed by a run name, for example (run full-11), was read from the final database, the sign-off report or
-the check logs of that run. Run full-11 is the release run of version 1.0. It rebuilt the database of the closure run
-full-10 byte for byte, and its sign-off figures and views equal those of full-10. The other figures follow from the
-floorplan, the constraints or the kit.
+A figure followed by a run name, for example (run full-18), was read from the final database, the sign-off report or
+the check logs of that run. Run full-18 is the complete run of release 1.1, made from commit 46803c2, and it ended
+SIGNOFF PASS. Release 1.0's figures, where they are given for comparison, come from its release run full-11 (commit
+d7b303b). The other figures follow from the floorplan, the constraints or the kit.
 
 2 Outline and orientation
 =========================
@@ -37,15 +37,15 @@ margins of 21 sites on the west and east sides and 3 rows on the south and north
 wider than 1.3:1.
 
 The views are drawn in R0, with the signal pins on the west edge (x = 0), ``clk`` at its south end and the supply
-straps running north to south. Signals are routed on Metal2 to TopMetal1, and TopMetal1 carries 2,365 um of signal
-wire besides the straps (run full-11). The grid uses Metal1, Metal5 and TopMetal1. The chip must therefore route
+straps running north to south. Signals are routed on Metal2 to TopMetal1, and TopMetal1 carries 3,063 um of signal
+wire besides the straps (run full-18). The grid uses Metal1, Metal5 and TopMetal1. The chip must therefore route
 nothing but TopMetal2 over the block. The block draws nothing on TopMetal2, and its GDS holds no TopMetal2 shape
-(run full-11).
+(run full-18).
 
 3 Pins
 ======
 
-The signal pins are given in the table below, as read from the final database (run full-11). Pins stand 3.36 um apart
+The signal pins are given in the table below, as read from the final database (run full-18). Pins stand 3.36 um apart
 from south to north, and bit 0 of each bus is its southmost pin. Their places follow from the core's south edge
 (y 11.34 um) alone, so they do not move with the width or height of the die. The budget is the external delay of
 the functional SDC (max / min, ns, from the clock edge at the clock's pin), and the figure in brackets is that of the
@@ -90,12 +90,12 @@ the final database.
 ===========  ===========================================  ===========================================
 Figure       VSS                                          VDD
 ===========  ===========================================  ===========================================
-Straps       40 (run full-11)                             40 (run full-11)
+Straps       40 (run full-18)                             40 (run full-18)
 Width        2.20 um                                      2.20 um
 Pitch        37.80 um                                     37.80 um
 First strap  x 22.58 to 24.78 um                          x 41.48 to 43.68 um
-Last strap   x 1,496.78 to 1,498.98 um (run full-11)      x 1,515.68 to 1,517.88 um (run full-11)
-Extent       y 10.71 to 1,164.46 um (run full-11)         y 11.12 to 1,164.87 um (run full-11)
+Last strap   x 1,496.78 to 1,498.98 um (run full-18)      x 1,515.68 to 1,517.88 um (run full-18)
+Extent       y 10.71 to 1,164.46 um (run full-18)         y 11.12 to 1,164.87 um (run full-18)
 ===========  ===========================================  ===========================================
 
 The straps alternate 18.90 um apart with VSS westmost, and the first VSS strap is centred 13.60 um east of the
@@ -111,29 +111,31 @@ holds one row of five TopVia2 (0.90 um cut, 1.06 um space, 0.50 um enclosure in 
 The static drop with this feed was computed with OpenROAD's ``analyze_power_grid`` by ``make supply-study``. Each
 crossing is a source behind the 0.44 ohm of its five TopVia2, and the chip's grid is taken as ideal up to the
 crossings. The cells draw the power of the sign-off workload (the workload test at 8.503 ns), computed from its
-switching activity with the typical libraries (1.20 V, 25 C) and the typical SPEF, 35.1 mW in all (run full-11). Sheet
+switching activity with the typical libraries (1.20 V, 25 C) and the typical SPEF, 18.2 mW in all (run full-18). Sheet
 and via resistances are the maximum values of the *SG13G2 Process Specification*, sections 2.13 and 2.14. The chip
 straps of each net stand at the given pitch either centred on the length of the block's straps or half a pitch off.
 
-The worst drop at a cell supply pin is given in the table below (run full-11). The last row is the sign-off figure,
-which feeds every strap over its whole length, at the sign-off power of 34.9 mW.
+The worst drop at a cell supply pin is given in the table below (run full-18). The last row is the sign-off figure,
+which feeds every strap over its whole length, at the sign-off power of 18.1 mW.
 
 =============================  ===========  ===========  ===========  ===========  ==========
 Pitch per net                  VDD centred  VDD shifted  VSS centred  VSS shifted  Worst
 =============================  ===========  ===========  ===========  ===========  ==========
-50 um                          0.636 mV     0.635 mV     0.553 mV     0.556 mV     0.053%
-100 um                         0.659 mV     0.648 mV     0.591 mV     0.578 mV     0.055%
-200 um                         0.666 mV     0.729 mV     0.649 mV     0.679 mV     0.061%
-400 um                         0.873 mV     1.159 mV     0.901 mV     1.005 mV     0.097%
-Whole straps (sign-off)        0.616 mV     .            0.526 mV     .            0.051%
+50 um                          0.745 mV     0.753 mV     0.355 mV     0.359 mV     0.063%
+100 um                         0.768 mV     0.779 mV     0.371 mV     0.372 mV     0.065%
+200 um                         0.787 mV     0.937 mV     0.398 mV     0.473 mV     0.078%
+400 um                         0.959 mV     1.311 mV     0.526 mV     0.835 mV     0.109%
+Whole straps (sign-off)        0.730 mV     .            0.342 mV     .            0.061%
 =============================  ===========  ===========  ===========  ===========  ==========
 
 The drop that sign-off measured with ideal supplies is approached within 0.03 mV at 50 um. The chip's VDD and VSS
-straps should each be placed at a pitch of 200 um or less, which keeps the drop within 0.16 mV of the ideal feed
-whatever the alignment, with every block strap crossed five or six times. At 400 um the alignment starts to matter,
-and with the straps half a pitch off the worst drop moves to the port hold cells at the south-west corner. The whole
-block draws 29.3 mA at the study's 35.1 mW, which is less than the 50 mA that the process specification allows
-through the five TopVia2 of one crossing (10 mA each).
+straps should each be placed at a pitch of 200 um or less, which keeps the drop within 0.21 mV of the ideal feed
+whatever the alignment, with every block strap crossed five or six times. At 400 um the alignment starts to matter.
+At every pitch the worst VDD drop is at ``clock_port_root``, the root buffer of the clock's port branch (section 5),
+which stands next to the ``clk`` pin at the south-west corner, west of the first VDD strap. With the chip straps half
+a pitch off at 200 um and 400 um the worst VSS drop moves there as well. The whole block draws 15.2 mA at the study's
+18.2 mW, which is less than the 50 mA that the process specification allows through the five TopVia2 of one crossing
+(10 mA each).
 
 The kit's rule TM2.bR asks for 5.0 um between TopMetal2 lines where one of them is wider than 5.0 um and they run
 side by side for more than 50 um. The chip's 10 um straps run across the whole block, so a VDD strap and the VSS strap
@@ -143,45 +145,54 @@ the same 5.0 um from it.
 4.3 IR drop budget
 ------------------
 
-The static IR drop limit is 3% on each rail, which is 36 mV at 1.20 V. Sign-off measured 0.051% on VDD and 0.044% on
-VSS at 34.9 mW typical workload power with ideal supplies (run full-11). With the chip straps at 200 um the block's
-share was at most 0.061% (run full-11). This leaves about 2.94% of each rail, 35.2 mV, to the chip's grid between its
+The static IR drop limit is 3% on each rail, which is 36 mV at 1.20 V. Sign-off measured 0.061% on VDD and 0.029% on
+VSS at 18.1 mW typical workload power with ideal supplies (run full-18). With the chip straps at 200 um the block's
+share was at most 0.078% (run full-18). This leaves about 2.92% of each rail, 35.0 mV, to the chip's grid between its
 supply and the crossings.
 
 5 Clock
 =======
 
-The clock tree is rooted at the ``clk`` pin at the south-west corner, and its root buffer stands next to the pin. The
-insertion delay and skew from the pin, over every sink with the SRAM clock pins included, are given in the table below
-from the block's own clock check (run full-11).
+The clock tree is rooted at the ``clk`` pin at the south-west corner, and its root buffer stands next to the pin.
+Below the root each clock gate of the RTL drives a tree of its own. The insertion delay and skew from the pin, over
+the registers and the SRAM clock pins of the tree, are given in the table below from the block's own clock check (run
+full-18), together with the arrivals on the port branch.
 
-======  ==========  =========  ==================
-Corner  Insertion   Skew       SRAM clock pins
-======  ==========  =========  ==================
-slow    2.182 ns    0.411 ns   1.972 to 2.049 ns
-fast    1.014 ns    0.187 ns   0.911 to 0.968 ns
-======  ==========  =========  ==================
+======  ==========  =========  ==================  ==================
+Corner  Insertion   Skew       SRAM clock pins     Port branch
+======  ==========  =========  ==================  ==================
+slow    2.288 ns    0.365 ns   2.046 to 2.105 ns   0.341 to 0.383 ns
+fast    1.031 ns    0.150 ns   0.934 to 0.979 ns   0.153 to 0.182 ns
+======  ==========  =========  ==================  ==================
+
+The port branch is a short branch of its own from the ``clk`` pin. It clocks the 50 registers of the stream input
+(the 32 data registers and the 18 handshake registers, ``s_axis_tready`` among them), which stand at their pins, and
+the test input of the configuration clock mux. These registers take the clock about 0.35 ns after the pin at the slow
+corner instead of about 2 ns on the tree, so that input hold is met with the budget's minimum input delay of 0 ns.
+The port branch is not counted in the skew.
 
 The snapshot memory controller times its stream registers against the clock root, and the port budgets count from
 the clock edge at the ``clk`` pin, so the block's insertion delay lies inside the figures below. They are the arcs of
-the timing models (run full-11), which include the block's 5% on-chip variation and no clock uncertainty. The output
+the timing models (run full-18), which include the block's 5% on-chip variation and no clock uncertainty. The output
 figures are read at 10 fF of external load.
 
 =============================================  ===========  ===========
 Figure at the pins                             slow         fast
 =============================================  ===========  ===========
-Stream input setup time before the edge        3.40 ns      1.21 ns
-Stream input hold time after the edge          -0.87 ns     -0.22 ns
-``s_axis_tready`` clock-to-output, latest      3.30 ns      .
-``s_axis_tready`` clock-to-output, earliest    .            1.24 ns
-``done`` clock-to-output, latest               2.96 ns      .
-``done`` clock-to-output, earliest             .            1.12 ns
+Stream input setup time before the edge        4.45 ns      1.63 ns
+Stream input hold time after the edge          -0.59 ns     -0.24 ns
+``s_axis_tready`` clock-to-output, latest      3.57 ns      .
+``s_axis_tready`` clock-to-output, earliest    .            1.14 ns
+``done`` clock-to-output, latest               3.02 ns      .
+``done`` clock-to-output, earliest             .            1.14 ns
 =============================================  ===========  ===========
 
-The worst stream input for setup is ``s_axis_tvalid`` at both corners. A negative hold time means that the data may
-change that long before the edge. With the budget's minimum input delay of 0 ns, the hold margin at the fast corner
-is the size of that figure, and any skew that brings the controller's clock earlier than the ``clk`` pin counts
-against it.
+The worst stream input for setup is ``s_axis_tvalid`` at both corners. Its setup time at the slow corner is 1.05 ns
+longer than in release 1.0 (3.40 ns, run full-11), because the stream registers now take the clock from the port
+branch. The budget's maximum input delay of 3.4 ns still holds, with 0.428 ns of slack (section 7). A negative hold
+time means that the data may change that long before the edge. With the budget's minimum input delay of 0 ns, the
+hold margin at the fast corner is the size of that figure, and any skew that brings the controller's clock earlier
+than the ``clk`` pin counts against it.
 
 6 Resets
 ========
@@ -199,31 +210,35 @@ Reset          Clock        Minimum  Clears
 =============  ===========  =======  ============================================================================
 
 In ``shift`` mode ``test_mode`` bypasses the synchronizers, so both resets act directly and are timed against
-``clk`` with the shift budget. Their worst removal slack at the fast corner is +0.093 ns from ``rst_n`` (run
-full-11), after the ECO stage mended it on the sign-off parasitics.
+``clk`` with the shift budget. Their worst removal slack at the fast corner is +0.087 ns from ``rst_n`` (run
+full-18), after the ECO stage mended it on the sign-off parasitics.
 
 7 Port budgets
 ==============
 
-The budgets by interface are given in the table below, with the worst slack at the pins (run full-11, read by
-``make port-budget`` from the endpoint slacks of the sign-off timing runs). Every input is driven by an sg13g2_buf_4 and every output is loaded
-with 10 fF in both modes. The clock uncertainty is 0.26 ns for
-setup and 0.05 ns for hold on ``clk``, and 0.6 ns and 0.05 ns on ``cfg_clk``, with 5% on-chip variation. The shift
-slacks include recovery and removal.
+The budgets by interface are given in the table below, with the worst slack at the pins (run full-18, read by
+``make port-budget`` from the endpoint slacks of the sign-off timing runs). Every input is driven by an sg13g2_buf_4
+and every output is loaded with 10 fF in both modes. The clock uncertainty is 0.26 ns for setup and 0.05 ns for hold
+on ``clk``, and 0.6 ns and 0.05 ns on ``cfg_clk``, with 5% on-chip variation. The shift slacks include recovery and
+removal.
 
 =====================  =========  ======================  ======================  ===========  ==========
 Interface              Clock      Input max / min         Output max / min        Setup, slow  Hold, fast
 =====================  =========  ======================  ======================  ===========  ==========
-Stream inputs          clk        3.4 / 0.0 ns            .                       +1.430 ns    +0.158 ns
-``s_axis_tready``      clk        .                       3.8 / 0.0 ns            +1.085 ns    +1.208 ns
-``done``               clk        .                       4.3 / 0.0 ns            +0.926 ns    +1.094 ns
-Register port inputs   cfg_clk    9.0 / 0.0 ns            .                       +4.368 ns    +1.127 ns
-Register port outputs  cfg_clk    .                       9.0 / 0.0 ns            +8.432 ns    +0.514 ns
-Resets                 .          one period, no hold     .                       +4.802 ns    .
-``scan_in`` in func    .          one period, no hold     .                       +4.229 ns    .
-Shift inputs           clk 40 ns  10.0 / 0.0 ns           .                       +23.966 ns   +0.093 ns
-Shift outputs          clk 40 ns  .                       10.0 / 0.0 ns           +25.864 ns   +1.072 ns
+Stream inputs          clk        3.4 / 0.0 ns            .                       +0.428 ns    +0.167 ns
+``s_axis_tready``      clk        .                       3.8 / 0.0 ns            +0.776 ns    +1.120 ns
+``done``               clk        .                       4.3 / 0.0 ns            +0.828 ns    +1.118 ns
+Register port inputs   cfg_clk    9.0 / 0.0 ns            .                       +7.634 ns    +0.258 ns
+Register port outputs  cfg_clk    .                       9.0 / 0.0 ns            +8.580 ns    +0.452 ns
+Resets                 .          one period, no hold     .                       +4.200 ns    .
+``scan_in`` in func    .          one period, no hold     .                       +4.414 ns    .
+Shift inputs           clk 40 ns  10.0 / 0.0 ns           .                       +23.682 ns   +0.087 ns
+Shift outputs          clk 40 ns  .                       10.0 / 0.0 ns           +26.073 ns   +0.598 ns
 =====================  =========  ======================  ======================  ===========  ==========
+
+The budgets are unchanged from release 1.0. The stream inputs keep less setup slack than in its run full-11
+(+1.430 ns), because their registers take the clock from the port branch (section 5). The setup slack of
+``s_axis_tready`` fell from +1.085 ns, and the hold slack of the register port inputs from +1.127 ns.
 
 The period that bounds each reset is that of its own clock. ``test_mode`` and ``scan_en`` must be tied low in normal
 operation.
@@ -246,7 +261,7 @@ shift   1               free         40.0 ns (25 MHz)    scan shift and capture
 through the clock mux, so ``cfg_clk`` is not used. ``scan_en`` stays free, so the capture cycle is timed as well as
 the shift.
 
-The chains hold 4,397 scan flops (run full-11). Their lengths are given in the table below (run full-11).
+The chains hold 4,397 scan flops (run full-18). Their lengths are given in the table below (run full-18).
 
 ======  ====  ====  ====  ====  ====  ====  ====  ====
 Chain   0     1     2     3     4     5     6     7
@@ -255,7 +270,7 @@ Flops   549   550   549   550   549   550   550   550
 ======  ====  ====  ====  ====  ====  ====  ====  ====
 
 Chain 0 ends with the flops of the configuration domain behind one lockup latch (sg13g2_dllrq_1). The shift
-simulation of the final netlist passes on all eight chains at these lengths (run full-11).
+simulation of the final netlist passes on all eight chains at these lengths (run full-18).
 
 9 Views
 =======
@@ -310,13 +325,13 @@ out the derate of the output driver's change in delay with load (up to 0.06 ns a
 
 A clock-to-output arc holds one value. The slow model holds the latest arrival and the fast model the earliest, so
 hold through the outputs at the slow corner and setup through the outputs at the fast corner are optimistic at the
-chip (by up to 0.31 ns and 0.13 ns, run full-11). The resets and ``scan_in`` appear as setup arcs against their clock,
+chip (by up to 0.34 ns and 0.13 ns, run full-18). The resets and ``scan_in`` appear as setup arcs against their clock,
 derived from the SDC's one-period maximum delays. The resets have no hold arc.
 
 The check compares every port's setup, hold and clock-to-output arc with flat timing of the netlist view at the same
 corner, with the sign-off SPEF and the SDC's derates, within 10 ps. That tolerance covers the known difference, the
 port wire that the model lumps into the pin capacitance (2.3 ps on ``done``), and it is a third of the flow's 30 ps
-hold margin. The worst difference was under 1 ps at either corner (run full-11).
+hold margin. The worst difference was under 1 ps at either corner (run full-18).
 
 10 Not checked
 ==============
@@ -330,8 +345,8 @@ Metal density and fill              The flow inserts no metal fill, and the DRC 
                                     rules. The chip's fill must cover the block.
 Inside of the SRAMs at DRC and LVS  The SRAMs are the kit's macros and were treated as black boxes, so only
                                     their edges and pins were compared.
-Extraction corners                  Max and min RC come from the flow's extraction rules, about 11% either
-                                    side of nominal, not from corner rules of the kit.
+Extraction corners                  Max and min RC are the nominal extraction rules' capacitance times 1.12
+                                    and 0.88, not corner rules of the kit.
 Dynamic IR drop                     Only the static drop at typical workload power was analysed. The block holds
                                     no decap cells, which broke rule M1.b of the kit's deck in this flow.
 Electromigration                    No current density check was run on the grid or on signal wires.

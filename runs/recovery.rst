@@ -295,6 +295,15 @@ mW), 36,244 placed cells and 600,554 um2 (against 42,358 and 693,607 um2), setup
 fast, clock insertion 2.288 ns and skew 0.365 ns at slow, and 0.061% IR drop. Every own check passed, but sign-off's
 electrical check failed on one net's slew (``release_1_1.rst``).
 
+The ECO stage then repaired slew and load on sign-off's parasitics too. Its first form (run eco-16) split five nets
+that only their antenna diodes took over the fanout limit, with buffers sized on the wire-load model, and failed
+sign-off on one of them. In its second form (commits 6930fc1 and cc84cbb) it holds those nets, adds only buffers from
+sg13g2_buf_4 up and repairs setup by sizing alone. Run full-18, ``make signoff SIGNOFF_ARGS=--record`` from a fresh
+clone of cc84cbb, fast-forwarded to 46803c2 while its ECO stage ran (a commit that only emptied ``signoff/pending`` and
+changed run records), ended SIGNOFF PASS at 18.10 mW in all and 7.98 mW on the clock network, 36,274 placed cells and
+600,862 um2, setup +0.185 ns at slow and hold +0.029 ns at fast. The release bars (run rel-18) are in
+``release_1_1.rst``.
+
 Run full-13 (commit 6cf4aa1, with power recovery and the ECO stage's shift-mode mending on every endpoint), full-14
 (637b535, with the ECO's tie grouping) and full-15 (d04879c, with the mux on a leaf) were stopped in routing or
 before it, each when a finding above came in.

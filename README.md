@@ -5,42 +5,41 @@ Zarzis-TRK is the snapshot tracking engine of a GNSS asset-tracker receiver. It 
 them with a 64-point zoom FFT, estimates the peak's frequency and phase and adds the four blocks coherently. It is
 hardened flat as the block `trk` on IHP SG13G2 at 117.6 MHz with six 512x32 SRAMs and six channels.
 
-![Routed layout of release 1.1 (run full-16), without fill](runs/final_layout_1_1.png)
+![Routed layout of release 1.1 (run full-18), without fill](runs/final_layout_1_1.png)
 
 ## Targets and results
 
-Release 1.0 (commit d7b303b, runs full-11 and rel-11) is the signed-off release. Release 1.1 recovers power and area
-at the same function, clock, outline and pin map, and is not signed off yet: its run full-16, a complete
-`make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit 83fc2a4, met every target below and passed every
-own check and the views, but ended **SIGNOFF FAIL** on one item of sign-off's electrical check (the slew of one net,
-2.67 ns against 2.507 ns at the slow corner), which `signoff/pending` lists. The ECO stage now repairs slew and load
-on sign-off's parasitics. Run on full-16's routed layout (run eco-16) it found one slew violation within its 10% margin, resized one cell and added seven buffers; its routing and a sign-off check of the result had not finished when this was written. The release run of version 1.1 is still to be made. The runs are recorded in
+Release 1.1 is signed off. Its run full-18, a complete `make signoff SIGNOFF_ARGS=--record` from a fresh clone (of
+commit cc84cbb, fast-forwarded during its ECO stage to commit 46803c2, which only emptied `signoff/pending` and
+changed run records), ended **SIGNOFF PASS** with every own check and the views passing, and
+`signoff run --release` on its build (run rel-18) ended SIGNOFF PASS as well, with 30 checks passed and the record's 17 of 17 items. The figures below are from those runs, at commit 46803c2.
+Release 1.0 (commit d7b303b, runs full-11 and rel-11) stays buildable. The runs are recorded in
 `runs/release_1_1.rst` and `runs/recovery.rst`, and release 1.0 in `runs/release.rst`.
 
-| Target | Specification | Release 1.0 (full-11) | full-16 |
+| Target | Specification | Release 1.0 (full-11) | Release 1.1 (full-18) |
 |---|---|---|---|
 | Core clock, setup at slow | 8.503 ns (117.6 MHz) | +0.122 ns | +0.185 ns |
 | Placed timing within 5% of the period | WNS -0.43 ns or better | +0.01 ns | +0.02 ns (flow report after detailed placement) |
-| Hold, func | met at every corner | +0.022 ns at fast | +0.021 ns at fast |
-| Hold and removal, shift | met at every corner | +0.013 ns and +0.093 ns at fast | +0.021 ns and +0.056 ns at fast |
-| Phase loop slack | reported at both corners | +1.015 ns setup at slow, +0.338 ns hold at fast | +1.001 ns setup at slow, +0.323 ns hold at fast |
+| Hold, func | met at every corner | +0.022 ns at fast | +0.029 ns at fast |
+| Hold and removal, shift | met at every corner | +0.013 ns and +0.093 ns at fast | +0.029 ns and +0.087 ns at fast |
+| Phase loop slack | reported at both corners | +1.015 ns setup at slow, +0.338 ns hold at fast | +0.994 ns setup at slow, +0.323 ns hold at fast |
 | Clock insertion and skew | 2.7 ns and 0.6 ns caps | 2.182 ns and 0.411 ns at slow | 2.288 ns and 0.365 ns at slow, 1.031 ns and 0.150 ns at fast (port branch 0.341 to 0.383 ns at slow, not in the skew) |
 | Power, sign-off workload | 22.5 mW at most for release 1.1 | 34.87 mW | 18.10 mW |
 | Clock network power | 12.0 mW at most for release 1.1 | 24.65 mW | 7.98 mW |
-| Placed cells | about 31,000; 37,500 at most for release 1.1 | 42,358 | 36,244 |
-| Cell area | 620,000 um2 at most for release 1.1 | 693,607 um2 | 600,554 um2 |
+| Placed cells | about 31,000; 37,500 at most for release 1.1 | 42,358 | 36,274 |
+| Cell area | 620,000 um2 at most for release 1.1 | 693,607 um2 | 600,862 um2 |
 | Snapshot throughput, six channels (built) | under 34,000 cycles | 25,165 cycles | 25,165 cycles |
-| Snapshot throughput, eight channels | under 34,000 cycles | 33,357 cycles (`make bench-eight`, commit 07a00ae) | not run again |
+| Snapshot throughput, eight channels | under 34,000 cycles | 33,357 cycles (`make bench-eight`, commit 07a00ae) | not run again (the RTL is unchanged) |
 | Outline, pins and layers | 1.3:1, west-edge pins, nothing on TopMetal2 | die 1,528.32 x 1,175.58 um | the same die, pins and supply straps; `make check-floorplan` and `make check-gds` pass |
 | DRC, LVS, antennas, routing | clean | clean | clean (SRAMs as black boxes, density not checked) |
 | Scan | eight chains within 10% | 4,397 flops in 8 chains of 549 to 550 | the same; shift simulation passes |
 | Static IR drop | 3% per rail | 0.05% | 0.061% |
-| Electrical (slew, load, fanout) | the kit's and the SDC's limits | met | one net over the slew limit at slow (2.67 ns against 2.507 ns) |
+| Electrical (slew, load, fanout) | the kit's and the SDC's limits | met | met |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin map | built; `make check-views` passes | built; `make check-views` passes |
 
 ## Release 1.1
 
-Release 1.1 (in progress) keeps the function, the clock, the outline and the pin map of release 1.0 and recovers power and area
+Release 1.1 keeps the function, the clock, the outline and the pin map of release 1.0 and recovers power and area
 (`runs/recovery.rst`):
 
 - The clock gates do the gating. Each gate of the RTL drives a tree of its own, copied once for each region of at
@@ -52,22 +51,25 @@ Release 1.1 (in progress) keeps the function, the clock, the outline and the pin
 - The stream inputs' first registers, and the clock mux's test input, hang on a port branch at the `clk` pin, so
   that input hold needs few delay cells. The 18 stream handshake registers now stand at their pins.
 - The tree stage recovers power on cells with slack to spare and then restores the setup margin.
+- The ECO stage also repairs slew and load on sign-off's parasitics. It leaves alone nets that only their antenna
+  diodes take over the fanout limit, adds buffers from sg13g2_buf_4 up and repairs setup by sizing alone, since a
+  net that it creates has no sign-off parasitics (run eco-16 failed sign-off on such a net).
 
 Open in release 1.1:
 
 | Item | Figure | Reason |
 |---|---|---|
-| Slew over the limit on one net | 2.67 ns against 2.507 ns at the slow corner on `_64034_/Y` to `_64035_/A_N` (run full-16) | a weak driver on a net of about 450 um; the flow's estimate reads long Metal5 nets at about half of sign-off's capacitance. The ECO stage now repairs slew and load on sign-off's parasitics, not yet in a complete run |
 | Repair margins not lowered | slew and load 40%, setup 0.5 ns, as in release 1.0 | with the kit's layer RC, sign-off's slew and load exceed the global-route estimate by up to 2.9 and 3.0 times on single nets (run full-11), and a layer RC fitted to sign-off (`make layer-rc`) still asks for 45%, 47% and 0.63 ns; the flow does not read the fitted file yet (`runs/recovery.rst`, section 4) |
 | Largest buffer at the gated trees' roots | 272 sg13g2_buf_16 below the gates, about 12,300 um2 | the tree builder sizes them as inner buffers; sized down, they left a stitcher path 0.24 ns short of setup at the tree stage (`runs/recovery.rst`, section 1) |
 | Power recovery saves area, not power | 614 cells resized and 2,050 um2 less at the tree stage (trial K3 in `runs/recovery.rst`), power within the estimate's resolution | combinational logic takes about 1.2 mW of the block's power |
 | RTL assertions not gated by reset | 20 assertion messages before the resets act in the four-state power-up simulation, none after (`make xprop`) | the gated RTL's layout (run full-5) had a pin that the router left open, cause not found |
-| Control mutants 91 and 96 survive the design's own bench | 18 of 20 caught by the design's own bench at release 1.0 (run rel-11); the release bars of version 1.1 were not run | 91 changes only sample-memory reads, which the extra bench catches at the macro pins; 96 cannot change an output, since the back end is busy 576 cycles a block and blocks arrive at least 1,024 cycles apart |
+| Control mutants 91 and 96 survive the design's own bench | 18 of 20 caught by the design's own bench at the release bars (run rel-18), as at release 1.0 (run rel-11) | 91 changes only sample-memory reads, which the extra bench catches at the macro pins; 96 cannot change an output, since the back end is busy 576 cycles a block and blocks arrive at least 1,024 cycles apart |
 | Butterfly saturation branch not covered | 280 of 281 branches | compressor data cannot reach it |
 | RTL comparison points on random cycles | 7 of 14,298 (`u_estimator.square_low`) rest on 20,000 random cycles | the check's proof did not decide them |
-| Cell count over the estimate | 36,244 placed cells against about 31,000 (run full-16) | flops (4,398), the clock tree with its gates, hold and delay cells, repair buffers and tie cells come on top of 24,560 logic cells (`make count-cells`) |
-| Timing models with one clock-to-output value per arc | optimistic by up to 0.31 ns (hold at slow) and 0.13 ns (setup at fast) in release 1.0 (run full-11) | a model per corner holds one value; integration notes, section 9.2 |
-| No Metal5 straps over the standard cells | 0.061% IR drop without them (run full-16) | left out of the grid (specification, section 8.4) |
+| Cell count over the estimate | 36,274 placed cells against about 31,000 (run full-18) | flops (4,398), the clock tree with its gates, hold and delay cells, repair buffers and tie cells come on top of 24,560 logic cells (`make count-cells`) |
+| Timing models with one clock-to-output value per arc | optimistic by up to 0.34 ns (hold at slow) and 0.13 ns (setup at fast) (run full-18) | a model per corner holds one value; integration notes, section 9.2 |
+| No Metal5 straps over the standard cells | 0.061% IR drop without them (run full-18) | left out of the grid (specification, section 8.4) |
+| New cells of the ECO stage timed on estimated wires | in full-18 two sg13g2_buf_8 for load, 28 hold buffers and 43 delay cells for shift-mode hold | a net that the ECO stage creates has no sign-off parasitics until the sign-off run extracts it, so the stage takes load buffers from sg13g2_buf_4 up and adds no buffer for setup |
 | Density, and the SRAMs' inside at DRC and LVS | not checked | no fill is inserted; the SRAMs are the kit's macros, read as black boxes |
 
 ## Release 1.0
@@ -111,8 +113,8 @@ Closed:
 - Eight-channel throughput on the frozen RTL (`make bench-eight`).
 - Four-state power-up simulation in Icarus (`make xprop`), which fails when a reset is withheld (`make xprop-bad`).
 - Constraints for the `func` and `shift` modes, and the ORFS flow from synthesis to GDS with the planned macro, pin,
-  grid and clock layout on the 1.3:1 die, scan stitching by location, and a scripted ECO stage that repairs timing
-  and mends shift-mode input hold on the parasitics that sign-off extracts.
+  grid and clock layout on the 1.3:1 die, scan stitching by location, and a scripted ECO stage that repairs slew,
+  load and timing and mends shift-mode input hold on the parasitics that sign-off extracts.
 - The project's own checks (floorplan with the die's ratio, scan chains, scan shift simulation, clock insertion and
   skew, TopMetal2 in the GDS, register file and phase loop, shared tie cells, cells by kind, SRAM paths, port hold,
   views), each with a bad case that it must fail.
@@ -121,16 +123,14 @@ Closed:
   (`make repair-margins`) and a layer RC fitted to sign-off's extraction (`make layer-rc`).
 - Hand-off views and their check (`make views`, `make check-views`).
 - `make signoff SIGNOFF_ARGS=--record` from a fresh clone reaches GDS, SIGNOFF PASS in both modes at every corner,
-  every own check and the views (runs full-10, full-11 and full-16).
+  every own check and the views (runs full-10, full-11 and full-18).
 - Release 1.0: `signoff run --release` on the build of full-11 ended SIGNOFF PASS (run rel-11, `runs/release.rst`).
-- The flow of release 1.1: the clock gates gate their own trees, tie cells are shared, the stream inputs' first
-  registers sit on a port branch at their pins and the tree stage recovers power. Run full-16 met every release 1.1
-  target with it (`runs/release_1_1.rst`, `runs/recovery.rst`).
+- Release 1.1: the clock gates gate their own trees, tie cells are shared, the stream inputs' first registers sit on
+  a port branch at their pins, the tree stage recovers power and the ECO stage repairs slew and load on sign-off's
+  parasitics. Run full-18 met every release 1.1 target with SIGNOFF PASS, and `signoff run --release` on its build
+  ended SIGNOFF PASS (run rel-18, `runs/release_1_1.rst`, `runs/recovery.rst`). `signoff/pending` is empty.
 
 Open:
-- Release 1.1 is not signed off. Run full-16 ended SIGNOFF FAIL on the slew of one net (listed in
-  `signoff/pending`). The ECO stage now repairs slew and load on sign-off's parasitics, which no complete run has
-  used yet.
 - The RTL assertions are not gated by reset, so a simulation that starts from random flop values prints them in the
   first cycles before the engine reset acts. The gated RTL (commit 7059a59) passed its own random-start and
   planted-violation bench, but Yosys maps its netlist differently, and that layout (run full-5) had one pin that the
@@ -142,7 +142,7 @@ Open:
 - The uncovered branch is the saturation arm of the butterfly's twiddle product, which compressor data cannot reach.
 - The RTL comparison proves all but seven compare points (`u_estimator.square_low`), which rest on 20,000 random
   cycles.
-- The placed cell count exceeds the 31,000 estimate (36,244 cells in run full-16; the 42,026 of run full-4 are
+- The placed cell count exceeds the 31,000 estimate (36,274 cells in run full-18; the 42,026 of run full-4 are
   counted by kind in `runs/channel_count.rst`).
 - The repair margins stay at 40% of the slew and load limits and 0.5 ns of setup: measured against sign-off, the
   flow's estimate leaves no room to lower them, and the layer RC fitted to sign-off is not yet read by the flow
