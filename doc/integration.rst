@@ -11,7 +11,8 @@ and feeds it from a TopMetal2 grid that crosses the block's TopMetal1 supply str
 
 A figure followed by a run name, for example (run full-18), was read from the final database, the sign-off report or
 the check logs of that run. Run full-18 is the complete run of release 1.1, made from commit 46803c2, and it ended
-SIGNOFF PASS. Release 1.0's figures, where they are given for comparison, come from its release run full-11 (commit
+SIGNOFF PASS. Run full-19, made again from commit ecb8544, ended SIGNOFF PASS with the same final database, views and
+sign-off figures. Release 1.0's figures, where they are given for comparison, come from its release run full-11 (commit
 d7b303b). The other figures follow from the floorplan, the constraints or the kit.
 
 2 Outline and orientation

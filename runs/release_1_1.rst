@@ -12,6 +12,8 @@ clock, outline and pin map. How each change was chosen, with its gain at the tre
   every stage from synthesis through the ECO stage, ran every own check and its bad case, the sign-off run, the SRAM
   and port reports and the views, and wrote ``runs/signoff.csv``, which is committed.
 * rel-18 is ``signoff run signoff/trk.toml -j 8 --release`` on the build of full-18.
+* full-19 and rel-19 are the same two commands from a fresh clone of commit ecb8544, which holds the release 1.1
+  records, with an empty build folder and no change to the clone during the run.
 * full-16 (commit 83fc2a4) is the same command from a fresh clone before the ECO stage repaired slew and load. It
   ended SIGNOFF FAIL on one net's slew.
 * eco-16 applied the ECO stage of commit 3223d58 to full-16's final layout (``make eco`` on a copy of its build, 6
@@ -40,6 +42,17 @@ Outcome
 Run full-18 ended SIGNOFF PASS with every own check, its bad case and the views passing, and met every target of the
 release. Run rel-18, ``signoff run --release`` on its build, ended SIGNOFF PASS with 30 checks passed, the
 record's 17 of 17 items and 18 of 20 control mutants caught by the design's own bench, as at release 1.0.
+
+Runs full-19 and rel-19 repeated the release from commit ecb8544. full-19 took 134 minutes and ended
+``SIGNOFF PASS trk: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`` with every own check, its
+bad case and the views passing, and ``--record`` rewrote ``runs/signoff.csv`` unchanged. rel-19 took 15 minutes and
+ended ``SIGNOFF PASS trk: 30 passed; not applicable: frozen, rebuilt, levels, faults``, with the record's 17 of 17
+items, and the same survivors 91 and 96 among the control mutants (18 of 20). full-19's ``6_final.odb`` is
+byte for byte full-18's, and so are the views but for dates: the netlists, LEF, both Liberty models, the SDC files and
+the pin map are equal, the two SPEF files differ only in their ``*DATE`` line, and the GDS only in the 212 library
+and structure date records. Of the 85 figures in the sign-off report, all are the same in both but the bench's
+simulation time. Of the flow's databases, ``5_1_grt.odb`` differed while its log did not (but for times), and the
+routed ``5_2_route.odb`` was equal again.
 
 Run full-16 had met the same targets but failed sign-off's ``electrical`` check on one net at the slow corner in both
 modes: the sg13g2_nor4_1 ``_64034_`` drives the inverted input of ``_64035_`` about 450 um away, and its slew there

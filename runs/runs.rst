@@ -32,16 +32,19 @@ full-17        b5340ed  ECO stopped  -0.371      -0.7        +0.003     0       
 eco-17         cc84cbb  ECO          +0.185      0           +0.029     0         0          36,274 cells, 600,862
 full-18        46803c2  ECO          +0.185      0           +0.029     0         0          36,274 cells, 600,862
 rel-18         46803c2  release      +0.185      0           +0.029     not read  0          600,862
+full-19        ecb8544  ECO          +0.185      0           +0.029     0         0          36,274 cells, 600,862
+rel-19         ecb8544  release      +0.185      0           +0.029     not read  0          600,862
 =============  =======  ===========  ==========  ==========  =========  ========  =========  ==========================
 
 Records:
 
-* *Release 1.1* (runs rc-12, full-16, eco-16, full-17, eco-17, full-18 and rel-18) in ``release_1_1.rst``, and the tree-stage trials that chose its
-  clock network, tie cells, port branch and power recovery in ``recovery.rst``. Slack and hold are read as in the
-  fourth sign-off. eco-16's and eco-17's are from ``signoff`` on their layouts. full-18 is the complete run of
-  release 1.1, from a fresh clone of cc84cbb that was fast-forwarded to 46803c2 during its ECO stage, and rel-18 the
-  sign-off command's release bars on its build. full-17 was stopped in its ECO stage once eco-16's
-  sign-off had failed, and its figures are those of the ECO stage's extraction before the repair. Runs full-13 to
+* *Release 1.1* (runs rc-12, full-16, eco-16, full-17, eco-17, full-18, rel-18, full-19 and rel-19) in
+  ``release_1_1.rst``, and the tree-stage trials that chose its clock network, tie cells, port branch and power
+  recovery in ``recovery.rst``. Slack and hold are read as in the fourth sign-off. eco-16's and eco-17's are from
+  ``signoff`` on their layouts. full-18 is the complete run of release 1.1, from a fresh clone of cc84cbb that was
+  fast-forwarded to 46803c2 during its ECO stage, and rel-18 the sign-off command's release bars on its build.
+  full-19 and rel-19 repeated both from a fresh clone of ecb8544, the commit that holds the release 1.1 records, and
+  rebuilt full-18's layout byte for byte. full-17 was stopped in its ECO stage once eco-16's sign-off had failed, and its figures are those of the ECO stage's extraction before the repair. Runs full-13 to
   full-15 were stopped before their sign-off and decided nothing.
 * *Channel count* (runs trial-8, trial-7 and trial-6) in ``channel_count.rst``.
 * *Trial placement* (run place-6) in ``trial_placement.rst``.

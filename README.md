@@ -9,14 +9,17 @@ hardened flat as the block `trk` on IHP SG13G2 at 117.6 MHz with six 512x32 SRAM
 
 ## Targets and results
 
-Release 1.1 is signed off. Its run full-18, a complete `make signoff SIGNOFF_ARGS=--record` from a fresh clone (of
-commit cc84cbb, fast-forwarded during its ECO stage to commit 46803c2, which only emptied `signoff/pending` and
-changed run records), ended **SIGNOFF PASS** with every own check and the views passing, and
-`signoff run --release` on its build (run rel-18) ended SIGNOFF PASS as well, with 30 checks passed and the record's 17 of 17 items. The figures below are from those runs, at commit 46803c2.
+Release 1.1 is signed off. Its run full-19, a complete `make signoff SIGNOFF_ARGS=--record` from a fresh clone of
+commit ecb8544 with an empty build folder, ended **SIGNOFF PASS** with every own check and the views passing, and
+`signoff run --release` on its build (run rel-19) ended SIGNOFF PASS as well, with 30 checks passed and the record's
+17 of 17 items. full-19 rebuilt the layout of the first release run, full-18 (a fresh clone of commit cc84cbb,
+fast-forwarded during its ECO stage to commit 46803c2, which only emptied `signoff/pending`), byte for byte, and
+every figure of the sign-off report is equal in both but the bench's simulation time. The figures below are from
+those runs, at commits 46803c2 and ecb8544; later commits change only documents and run records.
 Release 1.0 (commit d7b303b, runs full-11 and rel-11) stays buildable. The runs are recorded in
 `runs/release_1_1.rst` and `runs/recovery.rst`, and release 1.0 in `runs/release.rst`.
 
-| Target | Specification | Release 1.0 (full-11) | Release 1.1 (full-18) |
+| Target | Specification | Release 1.0 (full-11) | Release 1.1 (full-18 and full-19) |
 |---|---|---|---|
 | Core clock, setup at slow | 8.503 ns (117.6 MHz) | +0.122 ns | +0.185 ns |
 | Placed timing within 5% of the period | WNS -0.43 ns or better | +0.01 ns | +0.02 ns (flow report after detailed placement) |
@@ -63,7 +66,7 @@ Open in release 1.1:
 | Largest buffer at the gated trees' roots | 272 sg13g2_buf_16 below the gates, about 12,300 um2 | the tree builder sizes them as inner buffers; sized down, they left a stitcher path 0.24 ns short of setup at the tree stage (`runs/recovery.rst`, section 1) |
 | Power recovery saves area, not power | 614 cells resized and 2,050 um2 less at the tree stage (trial K3 in `runs/recovery.rst`), power within the estimate's resolution | combinational logic takes about 1.2 mW of the block's power |
 | RTL assertions not gated by reset | 20 assertion messages before the resets act in the four-state power-up simulation, none after (`make xprop`) | the gated RTL's layout (run full-5) had a pin that the router left open, cause not found |
-| Control mutants 91 and 96 survive the design's own bench | 18 of 20 caught by the design's own bench at the release bars (run rel-18), as at release 1.0 (run rel-11) | 91 changes only sample-memory reads, which the extra bench catches at the macro pins; 96 cannot change an output, since the back end is busy 576 cycles a block and blocks arrive at least 1,024 cycles apart |
+| Control mutants 91 and 96 survive the design's own bench | 18 of 20 caught by the design's own bench at the release bars (runs rel-18 and rel-19), as at release 1.0 (run rel-11) | 91 changes only sample-memory reads, which the extra bench catches at the macro pins; 96 cannot change an output, since the back end is busy 576 cycles a block and blocks arrive at least 1,024 cycles apart |
 | Butterfly saturation branch not covered | 280 of 281 branches | compressor data cannot reach it |
 | RTL comparison points on random cycles | 7 of 14,298 (`u_estimator.square_low`) rest on 20,000 random cycles | the check's proof did not decide them |
 | Cell count over the estimate | 36,274 placed cells against about 31,000 (run full-18) | flops (4,398), the clock tree with its gates, hold and delay cells, repair buffers and tie cells come on top of 24,560 logic cells (`make count-cells`) |
@@ -123,12 +126,13 @@ Closed:
   (`make repair-margins`) and a layer RC fitted to sign-off's extraction (`make layer-rc`).
 - Hand-off views and their check (`make views`, `make check-views`).
 - `make signoff SIGNOFF_ARGS=--record` from a fresh clone reaches GDS, SIGNOFF PASS in both modes at every corner,
-  every own check and the views (runs full-10, full-11 and full-18).
+  every own check and the views (runs full-10, full-11, full-18 and full-19).
 - Release 1.0: `signoff run --release` on the build of full-11 ended SIGNOFF PASS (run rel-11, `runs/release.rst`).
 - Release 1.1: the clock gates gate their own trees, tie cells are shared, the stream inputs' first registers sit on
   a port branch at their pins, the tree stage recovers power and the ECO stage repairs slew and load on sign-off's
   parasitics. Run full-18 met every release 1.1 target with SIGNOFF PASS, and `signoff run --release` on its build
-  ended SIGNOFF PASS (run rel-18, `runs/release_1_1.rst`, `runs/recovery.rst`). `signoff/pending` is empty.
+  ended SIGNOFF PASS (run rel-18, `runs/release_1_1.rst`, `runs/recovery.rst`). Runs full-19 and rel-19 repeated
+  both from a fresh clone of commit ecb8544 with the same layout and figures. `signoff/pending` is empty.
 
 Open:
 - The RTL assertions are not gated by reset, so a simulation that starts from random flop values prints them in the
