@@ -44,8 +44,9 @@ Records:
   ``signoff`` on their layouts. full-18 is the complete run of release 1.1, from a fresh clone of cc84cbb that was
   fast-forwarded to 46803c2 during its ECO stage, and rel-18 the sign-off command's release bars on its build.
   full-19 and rel-19 repeated both from a fresh clone of ecb8544, the commit that holds the release 1.1 records, and
-  rebuilt full-18's layout byte for byte. full-17 was stopped in its ECO stage once eco-16's sign-off had failed, and its figures are those of the ECO stage's extraction before the repair. Runs full-13 to
-  full-15 were stopped before their sign-off and decided nothing.
+  rebuilt full-18's layout byte for byte. full-17 was stopped in its ECO stage once eco-16's sign-off had failed,
+  and its figures are those of the ECO stage's extraction before the repair. Runs full-13 to full-15 were stopped
+  before their sign-off and decided nothing.
 * *Channel count* (runs trial-8, trial-7 and trial-6) in ``channel_count.rst``.
 * *Trial placement* (run place-6) in ``trial_placement.rst``.
 * *Release 1.0* (runs full-11 and rel-11) in ``release.rst``. full-11 is the complete run of the release commit,
