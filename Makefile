@@ -47,6 +47,8 @@ include flow/views.mk
 include flow/ties.mk
 include flow/recovery.mk
 include flow/margins.mk
+include eco/eco.mk
+include eco/checks.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -120,3 +120,79 @@ the die to 1.3:1. The clock measurement of R7 ran on the routed layout of run fu
 with the SRAM clock pins inside the skew (0.411 ns at the slow corner and 0.187 ns at the fast corner). The
 ``shift`` timing of R11 ran in run full-10 at every corner, after routing and with the chains stitched. Hold and
 removal are met in both modes, since the ECO stage also mends shift-mode input hold on sign-off's parasitics.
+
+3 Release 1.2 change
+====================
+
+The plan of the ERROR_POSITION change (*Zarzis-TRK Specification*, section 12) was reviewed against the
+requirements and the interface document alone, with cases at the register's limits and at mode changes. The
+findings are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R14
+     - The plan's repair step added cells after routing but placed, routed and extracted nothing again, so the
+       GDS could hold unrouted nets or differ from the database that was signed off.
+     - high
+     - The repair stage places its cells in free sites and routes the nets that it changed, and sign-off and the
+       views read the database that writes the GDS.
+     - ECO sign-off (LVS, routing, timing at both corners in both modes) on the final database.
+   * - R15
+     - Stitching the new flops after the nearest flop could follow a port-branch register, clocked about 1 ns
+       early, and miss shift hold by that much, or cross into ``cfg_clk`` without a lockup latch.
+     - high
+     - The chain is opened between two flops of ``trk_regs`` on ``clk`` trees, found by query. The chain grows by
+       15 flops.
+     - ``check-scan`` and ``scan-sim`` on the ECO's layout, and shift hold at the fast corner in sign-off.
+   * - R16
+     - Most leaf nets drive 8 sinks, so hanging the new clock gate on one would force a split of a release 1.1
+       clock net and move eight signed-off flops in time.
+     - medium
+     - The gate takes a leaf of the gate level with fewer than 8 loads, and no release 1.1 clock cell changes.
+     - ``check-clock`` on the ECO's layout and the frozen check's clock tree item.
+   * - R17
+     - If START meant any write to CONTROL, a refused START after an error, or a write of 0, would clear the
+       position while STREAM_ERROR stays set.
+     - medium
+     - START is the accepted write of 1 to CONTROL bit 0, and the interface document says that a refused write
+       changes nothing.
+     - Testbench runs ``regs`` (CONTROL writes without START) and ``busy`` (START refused while busy).
+   * - R18
+     - If ``s_axis_tready`` fell one edge late, a second refused beat could overwrite the position.
+     - medium
+     - ``s_axis_tready`` falls at the edge that takes the refused beat, and the interface document now says so.
+     - Testbench runs ``tlast`` and ``tlast +seed=3``, which read the position until ``done`` and require the
+       first refused beat.
+   * - R19
+     - The frozen counts could not pass: filler cells are removed for the new cells, and the estimate left out
+       fanout buffers and hold cells.
+     - medium
+     - The estimate counts filler cells, fanout buffers and repair cells apart, and each goal is twice its
+       estimate.
+     - Frozen check and goals of the ECO sign-off.
+   * - R20
+     - A read after STATUS had shown the error returns 0 if an engine reset or a START came between, which the
+       interface text did not allow.
+     - medium
+     - The sentence names both exceptions.
+     - Testbench run ``reset_engine`` (reset after the position was read).
+   * - R21
+     - A write to 0x005 after an error could return the position on ``cfg_rdata``, since the select is not
+       qualified by a read.
+     - medium
+     - None needed. The read data is forced to 0 for writes and refused accesses after the register value, as in
+       release 1.1.
+     - Testbench run ``regs`` (writes to 0x005 after an error at 0x2A5).
+   * - R22
+     - The reset table did not list ERROR_POSITION, and section 2 claimed a stream error after any unabandoned
+       replay, which a reset between two channels does not give.
+     - low
+     - Both texts amended.
+     - Testbench run ``reset_engine``.

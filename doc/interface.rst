@@ -53,13 +53,14 @@ order channel 0 to CHANNELS - 1, 4,096 beats a channel, blocks 0 to 3 of 1,024 b
 ``s_axis_tvalid`` are allowed anywhere.
 
 ``s_axis_tlast`` must be high on beat 4,095 of each channel and low on every other beat. Any other pattern is a
-stream error: the beat is not accepted into the compressor, STREAM_ERROR is set, ``s_axis_tready`` stays low for the
-rest of the run, and the run ends with ``done`` once the blocks completed before the error have been processed.
+stream error: the beat is not accepted into the compressor, STREAM_ERROR is set, ``s_axis_tready`` is low from the
+cycle after the refused beat for the rest of the run, and the run ends with ``done`` once the blocks completed before the error have been processed.
 
 ``s_axis_tready`` is low whenever no run is busy, during an engine reset, and from the cycle after the last beat of
 the run. The controller must abandon a replay when it resets the engine and start the next replay from beat 0 of
 channel 0. If it does not, the first run after the reset sees ``s_axis_tlast`` on the wrong beat and ends with
-STREAM_ERROR.
+STREAM_ERROR. A reset that falls exactly between two channels is the exception, because the run then takes the
+wrong channels without a stream error.
 
 3 Register port
 ===============
@@ -95,35 +96,44 @@ Reads of registers and of the register file are served while the engine is busy.
 
 Addresses are word addresses on ``cfg_addr``. The global registers are given in the table below.
 
-========  ============  ======  ========================================================  ===========
-Address   Name          Access  Contents                                                  Reset
-========  ============  ======  ========================================================  ===========
-0x000     ID            RO      0x5A54524B                                                constant
-0x001     CONTROL       WO      bit 0 START: 1 starts a run, 0 has no effect. Reads 0     .
-0x002     STATUS        RO      bit 0 BUSY, bit 1 DONE, bit 2 STREAM_ERROR                0
-0x003     CHANNELS      RW      [3:0] channels in the snapshot, 1 to NUM_CHANNELS         NUM_CHANNELS
-0x004     PARAMS        RO      [3:0] NUM_CHANNELS                                        constant
-========  ============  ======  ========================================================  ===========
+========  ==============  ======  ========================================================  ===========
+Address   Name            Access  Contents                                                  Reset
+========  ==============  ======  ========================================================  ===========
+0x000     ID              RO      0x5A54524B                                                constant
+0x001     CONTROL         WO      bit 0 START: 1 starts a run, 0 has no effect. Reads 0     .
+0x002     STATUS          RO      bit 0 BUSY, bit 1 DONE, bit 2 STREAM_ERROR                0
+0x003     CHANNELS        RW      [3:0] channels in the snapshot, 1 to NUM_CHANNELS         NUM_CHANNELS
+0x004     PARAMS          RO      [3:0] NUM_CHANNELS                                        constant
+0x005     ERROR_POSITION  RO      [11:0] beat index within its channel and [14:12] channel  0
+                                  of the beat refused as a stream error. [31:15] read 0
+========  ==============  ======  ========================================================  ===========
 
 START sets BUSY, clears DONE and STREAM_ERROR and lowers ``done``. At the end of the run BUSY falls and DONE rises
 together with ``done``.
 
+ERROR_POSITION is written at the ``clk`` edge at which STREAM_ERROR is set, with the position of the refused beat
+(section 2). An accepted START and the engine reset clear it, and nothing else changes it, a refused write to
+CONTROL included. Its contents are meaningful while
+STREAM_ERROR is set, where 0 is beat 0 of channel 0, and it reads 0 after a run without a stream error. Like STATUS
+it is read while the engine is busy. A write to it is refused with ``cfg_err``. Release 1.1 of the block leaves
+address 0x005 unmapped, so a read there is refused with ``cfg_err`` and returns 0.
+
 Channel c (0 to NUM_CHANNELS - 1) has the registers below at 0x100 + 16c + offset. Offsets 12 to 15 and the
 channels above NUM_CHANNELS - 1 are unmapped.
 
-======  ==============  ======  ====================================================================
-Offset  Name            Access  Contents
-======  ==============  ======  ====================================================================
-0       STATE0          RW      register file bits [31:0]: carrier phase
-1       STATE1          RW      bits [63:32]: [19:0] carrier frequency, [31:20] code phase
-2       STATE2          RW      bits [95:64]: [15:0] block phase, [31:16] sum I [15:0]
-3       STATE3          RW      bits [127:96]: [7:0] sum I [23:16], [31:8] sum Q
-4       G2_DELAY        RW      [9:0] G2 delay in chips, reset 0
-5       PEAK_BIN        RO      [5:0] peak bin of the channel's last block
-6       PEAK_POWER      RO      power of that peak, unsigned
-7       FREQ_EST        RO      [21:0] frequency estimate of that block, sign-extended to 32 bits
-8 to 11 BLOCK_PHASE0-3  RO      [15:0] CORDIC phase of the peak of block 0 to 3, 2^-16 turn
-======  ==============  ======  ====================================================================
+=======  ==============  ======  ====================================================================
+Offset   Name            Access  Contents
+=======  ==============  ======  ====================================================================
+0        STATE0          RW      register file bits [31:0]: carrier phase
+1        STATE1          RW      bits [63:32]: [19:0] carrier frequency, [31:20] code phase
+2        STATE2          RW      bits [95:64]: [15:0] block phase, [31:16] sum I [15:0]
+3        STATE3          RW      bits [127:96]: [7:0] sum I [23:16], [31:8] sum Q
+4        G2_DELAY        RW      [9:0] G2 delay in chips, reset 0
+5        PEAK_BIN        RO      [5:0] peak bin of the channel's last block
+6        PEAK_POWER      RO      power of that peak, unsigned
+7        FREQ_EST        RO      [21:0] frequency estimate of that block, sign-extended to 32 bits
+8 to 11  BLOCK_PHASE0-3  RO      [15:0] CORDIC phase of the peak of block 0 to 3, 2^-16 turn
+=======  ==============  ======  ====================================================================
 
 The result registers are written as each block of the channel leaves the estimator, and keep their values until
 the same channel's next block. They are not cleared by START or by a reset. Unused bits read 0.
@@ -158,6 +168,14 @@ The outcomes of requests that meet on one address or resource are given below.
   never disturbs the FFT.
 * The FFT and the compressor never use one sample memory in the same cycle, because the FFT of a block starts only
   after the compressor has written its sample 63, and the compressor writes the next block to another memory.
+* A read of STATUS or ERROR_POSITION takes the register's value at one ``clk`` edge of the access. Where that edge
+  is the one at which a stream error sets STREAM_ERROR and writes ERROR_POSITION, the read returns the contents from
+  before the edge, so STATUS shows STREAM_ERROR clear and ERROR_POSITION reads 0. A read that ends after a read of
+  STATUS has shown STREAM_ERROR set returns the position of that error, unless an engine reset or an accepted START
+  came between the two reads.
+* START and a stream error never meet in one cycle. A stream error occurs only while BUSY is set, and START is then
+  refused. Were they to meet, START would clear ERROR_POSITION.
+* The engine reset clears ERROR_POSITION at any cycle, the one of a stream error included.
 * A START written while the engine is idle is accepted. The stream input raises ``s_axis_tready`` in the second
   cycle after the engine performs the write.
 
@@ -169,8 +187,8 @@ Each reset may be asserted at any time, and the clock of its domain must run whi
 ==============================  ================================================================================
 Event                           Outcome
 ==============================  ================================================================================
-``rst_n`` asserted              Within 2 ``clk`` cycles the run stops, ``s_axis_tready`` and ``done`` fall, STATUS
-                                and CHANNELS and the G2 delays take their reset values. The register file, result
+``rst_n`` asserted              Within 2 ``clk`` cycles the run stops, ``s_axis_tready`` and ``done`` fall, STATUS,
+                                ERROR_POSITION, CHANNELS and the G2 delays take their reset values. The register file, result
                                 registers and memories keep their contents, except that a memory or register file
                                 word that the run was writing may hold either value
 ``rst_n`` during an access      The access ends with ``cfg_ack`` and ``cfg_err``. A write that the engine had

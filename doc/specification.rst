@@ -514,3 +514,96 @@ assertion messages before the synchronized reset had acted. It added one flag to
 only the assertions read. Synthesis removes the flags, but the added declarations change the order in which Yosys maps
 the logic, and the layout of that netlist had one pin that the detailed router left unconnected. Commit 5c53b3c
 therefore restored the frozen text, and ``rtl/`` equals commit 38adc90.
+
+12 Release 1.2: stream error position
+=====================================
+
+12.1 Function
+-------------
+
+Release 1.2 adds the read-only register ERROR_POSITION at 0x005 (*Zarzis-TRK Interface*, section 3.3). It holds
+the beat index and channel of the beat that a run refused as a stream error, so that a replay can be debugged from
+the register port alone. Release 1.1 is signed off and already with chip integration, so the change is made as a
+functional ECO on release 1.1's routed database. The frozen RTL, constraints and flow scripts stay as they are and
+still rebuild release 1.1. The RTL and bench changes are patches that the Makefile applies to a copy.
+
+12.2 RTL change
+---------------
+
+``trk_regs`` takes ``stream_error``, ``beat_index`` and ``beat_channel`` from ``trk_stream_in``. The refused beat's
+index and channel stand in ``beat_index`` and ``beat_channel`` in the cycle in which ``stream_error`` is high, and
+``trk_control`` sets STREAM_ERROR at the end of that cycle. The new register loads them at that edge.
+
+===================  ======  ===================================================================================
+Signal               Bits    Function
+===================  ======  ===================================================================================
+``position_load``    1       ``start_command`` or ``stream_error``, the enable of the register's clock gate
+``error_position``   15      cleared by the engine reset (asynchronous) and by START, else loaded with
+                             {``beat_channel``, ``beat_index``}
+``position_select``  1       address 0x005, added to the mapped and read-only decodes and to the read mux
+===================  ======  ===================================================================================
+
+The register has its own clock gate, like the G2 delay and result registers of ``trk_regs``, and its flops are
+reset by the engine reset like the G2 delays. START and a stream error never meet in one cycle, because a
+stream error occurs only while BUSY is set and START is then refused. START has priority in the RTL.
+
+12.3 Netlist difference
+-----------------------
+
+The decodes are one-hot, so where ``position_select`` is true the release 1.1 read mux gives 0. The new read value of
+bits [14:0] is therefore the old one ORed with ``position_select`` and the register bit, and the refusal of an access
+to 0x005 becomes the old refusal ANDed with "not a read of 0x005". The ECO keeps every cone of release 1.1 and adds
+the cells below. The estimate is given with the ECO's run record before the ECO is first run.
+
+==============================  ===============================================================================
+Cells                           Function
+==============================  ===============================================================================
+15 scan flops                   ``error_position``, reset by the engine reset
+1 clock gate, clock buffers     the register's gated clock, taken from a leaf of the register tree, and leaf
+                                buffers so that no clock net drives more than 8 sinks
+15 gates                        the flops' data, ``beat_channel``/``beat_index`` and not START
+15 gates                        read value bits [14:0], the old data ORed with the select and the register bit
+decode gates                    ``position_select`` from the held address, buffered to the 16 gates it drives
+2 gates                         the refusal, and the clock gate's enable
+==============================  ===============================================================================
+
+12.4 ECO method
+---------------
+
+The ECO runs as scripted stages on release 1.1's ``6_final.odb`` as ``make`` builds it, and saves a database after
+each stage.
+
+1. The patched RTL is synthesised with release 1.1's synthesis settings. A register-by-register comparison of its
+   next-state functions with release 1.1's synthesised netlist lists the new registers and the registers whose
+   cones changed. The ECO stops if that list differs from the registers that the ECO netlist touches.
+2. The added logic is synthesised on its own from the difference above, with the kit's cells, and the netlist is
+   changed in the database by query: cells created, the changed register inputs reconnected, and nets of more than
+   8 loads split by buffers. No release 1.1 cell is moved, and none is removed but the filler cells that new cells
+   replace.
+3. Each new cell is placed in free sites near the pins that it connects, after the filler cells there are
+   removed. The clock gate takes a leaf of the tree's gate level that has fewer than 8 loads, and drives a gated
+   tree of the depth of the decode gate's. The new flops are stitched into a chain between two flops of
+   ``trk_regs`` on ``clk`` trees, so that no shift path starts at a port-branch register or crosses clocks, and
+   that chain grows by 15.
+4. Only the nets that were created or changed are routed, globally and then in detail, and the routing of every
+   other net is kept.
+5. Sign-off extracts the layout. Timing is repaired on its parasitics by sizing new cells and by buffers on new or
+   changed nets only where the report shows a miss. The repair's cells are placed in free sites like the new
+   cells, their nets are routed, filler cells fill the free sites again, and the GDS is written. Sign-off and the
+   views read that final database.
+
+The same limits, modes, macros, offsets and crossings are signed off for the ECO as for release 1.1. The frozen
+check compares the ECO's layout with release 1.1's: ports, placement, pins, pin order and outline must be kept, and
+the clock tree if its new branch allows. Its counts of added, removed, resized and moved cells and of rerouted nets
+are held to twice the estimate, and no cell may move.
+
+12.5 Timing of the new paths
+----------------------------
+
+``stream_error`` is one of the stream inputs' first registers, which take ``clk`` from the port branch at the pin
+ahead of the tree (section 9), about 1 ns early at the fast corner. Its path to the clock gate's enable therefore
+needs hold margin, as its existing path to STREAM_ERROR has. ``beat_index``, ``beat_channel``, the START decode and
+the new flops are on the register tree. The path from the held address through ``position_select`` to the read
+value is covered by the existing two-cycle exception from ``u_regs.address`` to ``u_regs.register_value``, whose
+assertion in ``trk_regs`` stays. In ``shift`` mode the clock gate is opened by ``scan_en`` on its test input, and the
+new flops shift through their scan inputs like every other flop.

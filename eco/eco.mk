@@ -1,0 +1,67 @@
+# ------------------------------------------------------------------------------
+# eco.mk
+# Release 1.2 ECO on the release 1.1 layout
+# ------------------------------------------------------------------------------
+
+ECO_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+ECO_DIR     := $(ECO_ROOT)/build/eco
+ECO_SOURCE  ?= $(ECO_DIR)/source
+ECO_PATCHES := eco/rtl.patch eco/bench.patch
+
+.PHONY: eco-source
+
+# ==============================================================================
+# Patched copy
+# ==============================================================================
+
+# The RTL, the bench and design.json are copied and patched. The copy's
+# design.json names its files from the project's root, as sign-off reads it.
+eco-source:
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cd $(ECO_ROOT) && cp -r rtl tb design.json $(ECO_SOURCE)/
+	cd $(ECO_SOURCE) && for patch in $(ECO_PATCHES); do \
+	    test -f $(ECO_ROOT)/$$patch || { echo "eco-source: $$patch is missing"; exit 1; }; \
+	    patch -p1 --no-backup-if-mismatch --forward < $(ECO_ROOT)/$$patch || exit 1; \
+	done
+	python3 $(ECO_ROOT)/eco/source_paths.py $(ECO_SOURCE)/design.json $(patsubst $(ECO_ROOT)/%,%,$(abspath $(ECO_SOURCE)))
+
+# ==============================================================================
+# ECO flow
+# ==============================================================================
+
+ECO_FLOW_WORK ?= $(ECO_DIR)/flow
+ECO_JOBS      ?= 8
+ECO_RESULTS    = $(ECO_FLOW_WORK)/results/ihp-sg13g2/trk/base
+BASE_RESULTS   = $(ECO_ROOT)/build/flow/results/ihp-sg13g2/trk/base
+ECO_LIBERTY    = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ECO_ROOT)/flow/config.mk \
+           WORK_HOME=$(ECO_FLOW_WORK)
+ECO_RUN  = $(ECO_ORFS) run RUN_SCRIPT=$(ECO_ROOT)/$(1) RUN_LOG_NAME_STEM=$(2) NUM_CORES=$(ECO_JOBS) \
+           ECO_DELTA_NETLIST=$(ECO_DIR)/delta/delta.v ECO_MAX_FANOUT=8
+
+ECO_VERILOG = $(ECO_SOURCE)/rtl/trk_pkg.sv \
+              $(filter-out %/trk_pkg.sv,$(sort $(wildcard $(ECO_SOURCE)/rtl/*.sv)))
+
+.PHONY: eco-synth eco-delta eco-start eco-netlist
+
+# Synthesis of the patched RTL with release 1.1's settings
+eco-synth: eco-source
+	$(ECO_ORFS) synth VERILOG_FILES="$(ECO_VERILOG)"
+
+# The added logic on its own
+eco-delta:
+	mkdir -p $(ECO_DIR)/delta
+	ECO_DELTA_RTL=$(ECO_ROOT)/eco/error_position_delta.sv ECO_LIBERTY=$(ECO_LIBERTY) \
+	    ECO_DELTA_NETLIST=$(ECO_DIR)/delta/delta.v yosys -q -l $(ECO_DIR)/delta/synth.log -c $(ECO_ROOT)/eco/synth_delta.tcl
+
+# Release 1.1's final database is the start
+eco-start:
+	@test -f $(BASE_RESULTS)/6_final.odb || { echo "eco-start: release 1.1's 6_final.odb is missing"; exit 1; }
+	mkdir -p $(ECO_RESULTS)
+	cp $(BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_0_start.odb
+	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_0_start.sdc
+
+eco-netlist: eco-delta
+	$(call ECO_RUN,eco/eco_netlist.tcl,eco_1_netlist)
