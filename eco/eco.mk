@@ -65,3 +65,24 @@ eco-start:
 
 eco-netlist: eco-delta
 	$(call ECO_RUN,eco/eco_netlist.tcl,eco_1_netlist)
+
+.PHONY: eco-final eco-compare
+
+# The routed ECO is reported and streamed as the flow's final stage
+eco-final:
+	cp $(ECO_RESULTS)/eco_2_route.odb $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/eco_2_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/eco_2_route.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-6_report do-gds
+
+# Registers and macro pins whose inputs the patch changes, against release
+# 1.1's synthesis. The added logic must reach exactly these.
+ECO_EXPECTED = eco/difference.txt
+
+eco-compare: eco-synth
+	bash eco/compare_netlists.sh $(BASE_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v $(ECO_DIR)/compare \
+	    $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+	@if ! diff <(grep -v '^#' $(ECO_EXPECTED)) <(grep -v '^#' $(ECO_DIR)/compare/difference.txt); then \
+	    echo "eco-compare: the synthesis comparison differs from the changes that the ECO makes ($(ECO_EXPECTED))"; exit 1; \
+	fi
+	@echo "eco-compare: the patched synthesis differs from release 1.1's at exactly the pins that the ECO changes"

@@ -482,6 +482,53 @@ proc place_new_cells {cells targets} {
             puts [format "eco: %s placed %.1f um from its target" [$inst getName] $moved]
         }
     }
-    puts "eco: [llength $cells] cells placed, [llength $removed] filler cells removed"
+
+    # Free sites left beside the new cells get filler cells again
+    set filled 0
+    dict for {y fillers} $rows {
+        foreach filler $fillers {
+            lassign $filler start end filler_inst
+            if {$filler_inst eq ""} {
+                incr filled [fill_gap $y $start $end [dict get $orients $y]]
+            }
+        }
+    }
+    puts "eco: [llength $cells] cells placed, [llength $removed] filler cells removed, $filled added"
     return $removed
+}
+
+# The fill of one gap, widest cells first. DPL's filler_placement is not used,
+# because it misses filler cells that were created after its first call.
+proc fill_gap {y start end orient} {
+    global block db eco_filler_index
+    if {![info exists eco_filler_index]} {
+        set eco_filler_index 0
+    }
+    set masters [lsort -decreasing -integer -index 1 [lmap name {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1} {
+        set master [$db findMaster $name]
+        list $master [$master getWidth]
+    }]]
+    set count 0
+    set x $start
+    while {$x < $end} {
+        set placed 0
+        foreach entry $masters {
+            lassign $entry master width
+            if {$x + $width <= $end} {
+                set inst [odb::dbInst_create $block $master ECO_FILLER_$eco_filler_index]
+                incr eco_filler_index
+                $inst setOrient $orient
+                $inst setLocation $x $y
+                $inst setPlacementStatus PLACED
+                incr x $width
+                incr count
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            error "eco: gap of [expr {$end - $x}] dbu at $x $y is narrower than any filler cell"
+        }
+    }
+    return $count
 }

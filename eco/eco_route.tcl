@@ -54,7 +54,6 @@ puts "eco: [dict size $touched] nets changed, $removed_wires of them had wires"
 # Fill, global and detailed routing
 # ==============================================================================
 
-filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
 global_connect
 global_route -end_incremental
 
@@ -86,6 +85,7 @@ while {[check_antennas] && $antenna_rounds < 3} {
         }
     }
     set dropped 0
+    set gaps {}
     foreach filler $fillers {
         lassign $filler name master x y orient
         set inst [odb::dbInst_create $block $master $name]
@@ -96,14 +96,44 @@ while {[check_antennas] && $antenna_rounds < 3} {
         foreach diode $diodes {
             if {[$box xMin] < [$diode xMax] && [$diode xMin] < [$box xMax]
                     && [$box yMin] < [$diode yMax] && [$diode yMin] < [$box yMax]} {
+                lappend gaps [list [$box yMin] [$box xMin] [$box xMax] $orient]
                 odb::dbInst_destroy $inst
                 incr dropped
                 break
             }
         }
     }
-    puts "eco: [llength $diodes] antenna diodes placed, $dropped filler cells under them removed"
-    filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
+
+    # Parts of the removed filler cells that no diode covers are filled again
+    set added 0
+    foreach gap $gaps {
+        lassign $gap y start end orient
+        set free [list [list $start $end]]
+        foreach diode $diodes {
+            if {[$diode yMin] != $y} {
+                continue
+            }
+            set next {}
+            foreach part $free {
+                lassign $part from to
+                if {[$diode xMax] <= $from || [$diode xMin] >= $to} {
+                    lappend next $part
+                    continue
+                }
+                if {[$diode xMin] > $from} {
+                    lappend next [list $from [$diode xMin]]
+                }
+                if {[$diode xMax] < $to} {
+                    lappend next [list [$diode xMax] $to]
+                }
+            }
+            set free $next
+        }
+        foreach part $free {
+            incr added [fill_gap $y {*}$part $orient]
+        }
+    }
+    puts "eco: [llength $diodes] antenna diodes placed, $dropped filler cells under them removed, $added added"
     global_connect
     detailed_route {*}$route_args
     incr antenna_rounds

@@ -98,3 +98,54 @@ reason = "held answer, copied by the port when the synchronized acknowledge rise
 top      = "trk_tb"
 files    = ["$source/tb/trk_tb_monitor.sv", "$source/tb/trk_tb.sv", "$source/tb/trk_tb_memory.sv"]
 plusargs = ["+test=workload", "+test=gaps"]
+
+# ------------------------------------------------------------------------------
+# Frozen layout
+# ------------------------------------------------------------------------------
+
+[frozen]
+start  = "$start/6_final.odb"
+keep   = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
+reason = "release 1.2 is a functional ECO on release 1.1's routed layout"
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+
+# The ECO's own, at twice the estimate of its run record
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 250
+
+[[goal]]
+figure = "cells_removed"
+max    = 290
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 560
+
+# Release 1.1's
+[[goal]]
+figure = "power_mw"
+max    = 22.5
+
+[[goal]]
+figure = "clock_power_mw"
+max    = 12.0
+
+[[goal]]
+figure = "placed_cells"
+max    = 37500
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 620000
