@@ -39,7 +39,8 @@ ECO_LIBERTY    = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ECO_ROOT)/flow/config.mk \
            WORK_HOME=$(ECO_FLOW_WORK)
 ECO_RUN  = $(ECO_ORFS) run RUN_SCRIPT=$(ECO_ROOT)/$(1) RUN_LOG_NAME_STEM=$(2) NUM_CORES=$(ECO_JOBS) \
-           ECO_DELTA_NETLIST=$(ECO_DIR)/delta/delta.v ECO_MAX_FANOUT=8
+           ECO_DELTA_NETLIST=$(ECO_DIR)/delta/delta.v ECO_MAX_FANOUT=8 \
+           ECO_DIFFERENCE=$(ECO_DIR)/compare/difference.txt
 
 ECO_VERILOG = $(ECO_SOURCE)/rtl/trk_pkg.sv \
               $(filter-out %/trk_pkg.sv,$(sort $(wildcard $(ECO_SOURCE)/rtl/*.sv)))
@@ -75,14 +76,43 @@ eco-final:
 	cp $(ECO_RESULTS)/eco_2_route.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-6_report do-gds
 
-# Registers and macro pins whose inputs the patch changes, against release
-# 1.1's synthesis. The added logic must reach exactly these.
-ECO_EXPECTED = eco/difference.txt
-
+# Register, macro and port inputs whose cones the patch changes, against
+# release 1.1's synthesis. The netlist stage stops unless it changes exactly
+# these.
 eco-compare: eco-synth
-	bash eco/compare_netlists.sh $(BASE_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v $(ECO_DIR)/compare \
-	    $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-	@if ! diff <(grep -v '^#' $(ECO_EXPECTED)) <(grep -v '^#' $(ECO_DIR)/compare/difference.txt); then \
-	    echo "eco-compare: the synthesis comparison differs from the changes that the ECO makes ($(ECO_EXPECTED))"; exit 1; \
-	fi
-	@echo "eco-compare: the patched synthesis differs from release 1.1's at exactly the pins that the ECO changes"
+	mkdir -p $(ECO_DIR)/compare
+	python3 eco/compare_netlists.py $(BASE_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v \
+	    --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	    --output $(ECO_DIR)/compare/difference.txt
+
+# ==============================================================================
+# Benches on the patched copy
+# ==============================================================================
+
+.PHONY: eco-bench eco-xprop
+
+eco-bench: eco-source
+	$(SIGNOFF) run signoff/trk_eco.toml -j $(JOBS) --only lock,design,bench --out build/signoff/eco_bench
+
+eco-xprop: eco-source
+	XPROP_DESIGN=$(ECO_SOURCE)/design.json XPROP_WORK=build/eco/xprop bash tests/xprop/xprop.sh good pass
+	XPROP_DESIGN=$(ECO_SOURCE)/design.json XPROP_WORK=build/eco/xprop bash tests/xprop/xprop.sh no_reset fail XPROP_FAULT_NO_RESET
+	XPROP_DESIGN=$(ECO_SOURCE)/design.json XPROP_WORK=build/eco/xprop bash tests/xprop/xprop.sh cfg_reset fail XPROP_FAULT_CFG_RESET
+
+# ==============================================================================
+# Sign-off of the ECO
+# ==============================================================================
+
+.PHONY: eco-layout signoff-eco
+
+eco-layout: eco-compare eco-start eco-netlist eco-final
+
+# Every own check runs even when an earlier one fails, and the target fails
+# at the end if any did, as release 1.1's sign-off target does
+signoff-eco: eco-layout
+	@failed=""; \
+	$(MAKE) --no-print-directory eco-xprop || failed="$$failed eco-xprop"; \
+	$(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
+	$(SIGNOFF) run signoff/trk_eco.toml -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/trk_eco || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory eco-post-checks || failed="$$failed eco-post-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff-eco: failed:$$failed"; exit 1; fi

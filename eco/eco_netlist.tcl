@@ -184,6 +184,37 @@ dict for {name net} $port_nets {
 }
 
 # ==============================================================================
+# Against the synthesis comparison
+# ==============================================================================
+
+# The pins that this stage changes or adds must be those whose cones differ
+# between release 1.1's and the patched synthesis
+set expected {}
+foreach line [split [read [open $::env(ECO_DIFFERENCE)]] \n] {
+    if {[regexp {^(changed|new) (\S+)$} $line - kind pin]} {
+        lappend expected "$kind $pin"
+    }
+}
+set made {}
+foreach change $changed_pins {
+    lappend made "changed [string map {\\ ""} [[lindex $change 0] getName]]/[lindex $change 1]"
+}
+foreach flop $flops {
+    foreach pin {CLK D RESET_B} {
+        lappend made "new [string map {\\ ""} [$flop getName]]/$pin"
+    }
+}
+foreach pin {CLK GATE SCE} {
+    lappend made "new [$gate getName]/$pin"
+}
+if {[lsort $expected] ne [lsort $made]} {
+    puts "eco: expected [lsort $expected]"
+    puts "eco: made [lsort $made]"
+    error "eco: the changed and new pins differ from the synthesis comparison"
+}
+puts "eco: [llength $made] changed and new pins, as the synthesis comparison lists them"
+
+# ==============================================================================
 # Placement targets
 # ==============================================================================
 

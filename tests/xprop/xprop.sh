@@ -23,12 +23,14 @@ for model in "${models[@]}"; do
   [[ -f $model ]] || { echo "xprop: missing model $model"; exit 1; }
 done
 
-work=build/xprop/$name
+# XPROP_DESIGN and XPROP_WORK run the bench on another copy of the RTL
+design=${XPROP_DESIGN:-design.json}
+work=${XPROP_WORK:-build/xprop}/$name
 rm -rf "$work"
 mkdir -p "$work"
 
 # Icarus-readable RTL copies
-python3 tests/xprop/icarus_copy.py --design design.json --output "$work/rtl" > "$work/rewrite.log"
+python3 tests/xprop/icarus_copy.py --design "$design" --output "$work/rtl" > "$work/rewrite.log"
 
 # Build
 defines=(-DFUNCTIONAL)
