@@ -32,6 +32,7 @@ eco-source:
 
 ECO_FLOW_WORK ?= $(ECO_DIR)/flow
 ECO_JOBS      ?= 8
+ECO_FINAL     ?= eco_3_repair
 ECO_RESULTS    = $(ECO_FLOW_WORK)/results/ihp-sg13g2/trk/base
 BASE_RESULTS   = $(ECO_ROOT)/build/flow/results/ihp-sg13g2/trk/base
 ECO_LIBERTY    = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -71,9 +72,9 @@ eco-netlist: eco-delta
 
 # The routed ECO is reported and streamed as the flow's final stage
 eco-final:
-	cp $(ECO_RESULTS)/eco_2_route.odb $(ECO_RESULTS)/6_1_fill.odb
-	cp $(ECO_RESULTS)/eco_2_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(ECO_RESULTS)/eco_2_route.sdc $(ECO_RESULTS)/6_final.sdc
+	cp $(ECO_RESULTS)/$(ECO_FINAL).odb $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/$(ECO_FINAL).sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/$(ECO_FINAL).sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-6_report do-gds
 
 # Register, macro and port inputs whose cones the patch changes, against
@@ -105,7 +106,12 @@ eco-xprop: eco-source
 
 .PHONY: eco-layout signoff-eco
 
-eco-layout: eco-compare eco-start eco-netlist eco-final
+# The routed ECO is extracted by sign-off and repaired on those parasitics,
+# and the repaired database is the final one
+eco-layout: eco-compare eco-start eco-netlist
+	$(MAKE) --no-print-directory eco-final ECO_FINAL=eco_2_route
+	$(MAKE) --no-print-directory eco-repair
+	$(MAKE) --no-print-directory eco-final ECO_FINAL=eco_3_repair
 
 # Every own check runs even when an earlier one fails, and the target fails
 # at the end if any did, as release 1.1's sign-off target does
@@ -116,3 +122,12 @@ signoff-eco: eco-layout
 	$(SIGNOFF) run signoff/trk_eco.toml -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/trk_eco || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory eco-post-checks || failed="$$failed eco-post-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff-eco: failed:$$failed"; exit 1; fi
+
+.PHONY: eco-parasitics eco-repair
+
+# Sign-off extracts the routed ECO, and the repair reads its parasitics
+eco-parasitics:
+	$(SIGNOFF) run signoff/trk_eco.toml -j $(JOBS) --only parasitics --out $(ECO_FLOW_WORK)/eco_parasitics
+
+eco-repair: eco-parasitics
+	$(call ECO_RUN,eco/eco_repair.tcl,eco_3_repair) ECO_SPEF_DIR=$(ECO_FLOW_WORK)/eco_parasitics/parasitics

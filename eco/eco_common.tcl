@@ -515,6 +515,9 @@ proc fill_gap {y start end orient} {
         foreach entry $masters {
             lassign $entry master width
             if {$x + $width <= $end} {
+                while {[$block findInst ECO_FILLER_$eco_filler_index] ne "NULL"} {
+                    incr eco_filler_index
+                }
                 set inst [odb::dbInst_create $block $master ECO_FILLER_$eco_filler_index]
                 incr eco_filler_index
                 $inst setOrient $orient

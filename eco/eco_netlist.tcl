@@ -307,4 +307,5 @@ close $report
 orfs_write_db $::env(RESULTS_DIR)/eco_1_netlist.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/eco_1_netlist.sdc
 
+set eco_stage eco_2_route
 source [file join [file dirname [info script]] eco_route.tcl]

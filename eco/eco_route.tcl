@@ -57,10 +57,9 @@ puts "eco: [dict size $touched] nets changed, $removed_wires of them had wires"
 global_connect
 global_route -end_incremental
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_2_route_drc.rpt -verbose 1]
+# The stage that sources this file names its results
+set route_args [list -output_drc $::env(REPORTS_DIR)/${eco_stage}_drc.rpt -verbose 1]
 detailed_route {*}$route_args
-
-orfs_write_db $::env(RESULTS_DIR)/eco_2_route_first.odb
 
 # The antenna repair places its diodes with the fill taken out. The fill is
 # then put back under its own names, but for the cells that the diodes cover.
@@ -149,9 +148,9 @@ check_placement -verbose
 # Nets rerouted against release 1.1
 set touched [touched_nets]
 puts "eco: [dict size $touched] nets routed anew"
-set report [open $::env(RESULTS_DIR)/eco_2_route_nets.txt w]
+set report [open $::env(RESULTS_DIR)/${eco_stage}_nets.txt w]
 puts $report [join [lsort [dict keys $touched]] \n]
 close $report
 
-orfs_write_db $::env(RESULTS_DIR)/eco_2_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/eco_2_route.sdc
+orfs_write_db $::env(RESULTS_DIR)/${eco_stage}.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/${eco_stage}.sdc

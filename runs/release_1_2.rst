@@ -47,3 +47,32 @@ nets_rerouted    280       125 nets that the netlist change creates or changes, 
                            router moves beside them (208 changed release 1.1 nets and 64 new nets in the
                            trial)
 ===============  ========  ==================================================================================
+
+2 Stages
+========
+
+The ECO runs as make targets on a copy of release 1.1's final database, and each stage saves a database.
+
+====================  ==========================================================================================
+Target                Stage
+====================  ==========================================================================================
+``eco-synth``         synthesis of the patched copy with release 1.1's settings (``1_2_yosys.v`` of the ECO)
+``eco-compare``       cones of every register, macro and port input of both syntheses, compared by structure
+                      and then over 262,144 random patterns (``eco/compare_netlists.py``)
+``eco-delta``         the added logic mapped on its own (``eco/error_position_delta.sv``)
+``eco-netlist``       netlist change by query, placement in the fill, clock, reset, scan chain and fanout,
+                      then incremental global and detailed routing and antenna repair in the same session
+                      (``eco_1_netlist.odb``, ``eco_2_route.odb``)
+``eco-final``         the flow's final report and GDS of a stage's database (``6_final.odb``, ``6_final.gds``)
+``eco-repair``        sign-off extracts the routed ECO, and hold and removal misses get delay cells, placed
+                      in the fill and routed like the first stage (``eco_3_repair.odb``)
+``signoff-eco``       four-state bench on the patched RTL, every own check of release 1.1 on the ECO's layout,
+                      ``signoff run signoff/trk_eco.toml``, the SRAM, port and view checks and the LEF
+                      footprint comparison
+====================  ==========================================================================================
+
+The comparison found the 16 changed register inputs and the 48 pins of the new flops and clock gate, and nothing
+else. Of release 1.1's 13,622 register, macro and port inputs, 11,694 have the same cone structure in both
+syntheses, 1,912 were restructured by ABC and gave equal values over the random patterns, which is not a proof, and
+16 differ. The netlist stage stops unless it changes and adds exactly those pins. The proof that the ECO's netlist
+equals the patched RTL's synthesis is sign-off's ``equiv`` check.

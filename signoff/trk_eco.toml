@@ -103,9 +103,12 @@ plusargs = ["+test=workload", "+test=gaps"]
 # Frozen layout
 # ------------------------------------------------------------------------------
 
+# The clock tree is not kept: the new register adds 15 sinks, a clock gate on
+# a gate-level leaf and a gated tree of three buffers. No release 1.1 clock
+# cell is changed or moved, which the placement item holds.
 [frozen]
 start  = "$start/6_final.odb"
-keep   = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
+keep   = ["ports", "placement", "pins", "pin_order", "outline"]
 reason = "release 1.2 is a functional ECO on release 1.1's routed layout"
 
 # ------------------------------------------------------------------------------
