@@ -334,7 +334,40 @@ corner, with the sign-off SPEF and the SDC's derates, within 10 ps. That toleran
 port wire that the model lumps into the pin capacitance (2.3 ps on ``done``), and it is a third of the flow's 30 ps
 hold margin. The worst difference was under 1 ps at either corner (run full-18).
 
-10 Not checked
+10 Release 1.2
+==============
+
+Release 1.2 adds the read-only register ERROR_POSITION at 0x005 (*Zarzis-TRK Interface*, section 3.3), made as an
+ECO on release 1.1's routed layout. The outline, the pins, their order and places, the supply straps, the clocks,
+the modes and the constraints are those of release 1.1.
+
+10.1 Register map
+-----------------
+
+Release 1.1 refuses every access to 0x005 with ``cfg_err``. Release 1.2 serves reads of 0x005 and refuses writes
+to it, so firmware can tell the two releases apart by a read of 0x005, since ID and PARAMS are unchanged. Every
+other address behaves as in release 1.1.
+
+10.2 Views
+----------
+
+The views of release 1.2 are built from the ECO's database into ``build/eco/views`` by ``make signoff``, and
+``make views`` still builds release 1.1's from its own database. The changes from release 1.1 are given in the table
+below.
+
+==========================  ====================================================================================
+View                        Change from release 1.1
+==========================  ====================================================================================
+trk.lef                     SIZE, pins, pin shapes and supply straps equal (``make check-footprint``); antenna
+                            areas of a pin change only if the ECO rerouted its net
+trk_*.lib                   the same ports and arcs, with values from the ECO's layout
+trk.v, trk_pwr.v            the ECO's cells added, as listed in the release record
+trk_*.spef                  the new and rerouted nets, from the sign-off extraction of the ECO's layout
+trk.gds                     the ECO's cells, their fill and wires
+trk_*.sdc, trk_pins.csv     unchanged
+==========================  ====================================================================================
+
+11 Not checked
 ==============
 
 The items in the table below were not checked for this block.

@@ -127,7 +127,8 @@ signoff-eco: eco-layout
 
 # Sign-off extracts the routed ECO, and the repair reads its parasitics
 eco-parasitics:
-	$(SIGNOFF) run signoff/trk_eco.toml -j $(JOBS) --only parasitics --out $(ECO_FLOW_WORK)/eco_parasitics
+	$(SIGNOFF) run signoff/trk_eco.toml -j $(JOBS) --only parasitics -D results=$(ECO_RESULTS) \
+	    --out $(ECO_FLOW_WORK)/eco_parasitics
 
 eco-repair: eco-parasitics
 	$(call ECO_RUN,eco/eco_repair.tcl,eco_3_repair) ECO_SPEF_DIR=$(ECO_FLOW_WORK)/eco_parasitics/parasitics

@@ -76,3 +76,19 @@ else. Of release 1.1's 13,622 register, macro and port inputs, 11,694 have the s
 syntheses, 1,912 were restructured by ABC and gave equal values over the random patterns, which is not a proof, and
 16 differ. The netlist stage stops unless it changes and adds exactly those pins. The proof that the ECO's netlist
 equals the patched RTL's synthesis is sign-off's ``equiv`` check.
+
+3 Runs
+======
+
+Every run below used 8 threads for the ECO stages. The ECO ran on a copy of release 1.1's final database from run
+full-19 (commit ecb8544), which ``make`` rebuilds byte for byte (``runs/release_1_1.rst``), in a development build
+folder, and not from a fresh clone.
+
+* r12-1 is the netlist and routing stage and the flow's final stage of commit 60bc419, followed by
+  ``signoff run signoff/trk_eco.toml`` and ``make eco-checks``. The stage's check against the synthesis comparison
+  came in commit da08414 and changes no cell. Sign-off read release 1.1's database from full-19's build
+  (``-D start=``).
+* r12-2 is the repair stage of commit f6114a6 on r12-1's routed database, with sign-off's parasitics of r12-1,
+  then the flow's final stage, ``signoff run signoff/trk_eco.toml --record`` and ``make eco-post-checks``.
+* r12-3 is a trial of another placement rule and of ``repair_design`` on the new nets, on a copy of release 1.1's
+  database (section 5). It was stopped at its repair stage and is not in any commit.
