@@ -92,3 +92,101 @@ folder, and not from a fresh clone.
   then the flow's final stage, ``signoff run signoff/trk_eco.toml --record`` and ``make eco-post-checks``.
 * r12-3 is a trial of another placement rule and of ``repair_design`` on the new nets, on a copy of release 1.1's
   database (section 5). It was stopped at its repair stage and is not in any commit.
+
+4 Outcome
+=========
+
+r12-1 ended SIGNOFF FAIL on three checks. Two rst_n removal paths of the new flops missed in shift mode at the
+fast corner, because their reset copies arrive ahead of their gated clock. The frozen check's clock tree item
+failed on the 19 cells that the new register adds to the tree, which the ECO cannot avoid, so the item left the
+keep list with that reason. The record had no row for the ECO yet.
+
+::
+
+    FAIL  slack        41 of 42 items passed, 318 s
+            fail removal/shift/fast_1p32V_m40C: -0.046053 ns (at least 0), rst_n to u_regs.error_position[1]$_DFF_PN0_/RESET_B; 2 of 262 endpoints miss, by 0.08738 ns in all
+    FAIL  frozen       5 of 6 items passed, 384 s
+            fail clock_tree: 19 changes: clkbuf_eco_position_leaf_0 (added), clkbuf_eco_position_leaf_1 (added), clkbuf_eco_position_root (added), u_regs.error_position[0]$_DFF_PN0_ (added), ...
+
+The repair stage (r12-2) read the two misses from sign-off's parasitics, put a delay cell in front of each reset
+pin and routed three nets. Sign-off then passed with ``--record``, and every own check, the views and the footprint
+comparison passed on r12-2's layout.
+
+::
+
+    PASS  equiv        6 of 6 items passed, 112 s
+    PASS  frozen       5 of 5 items passed, 201 s
+    PASS  slack        42 of 42 items passed, 664 s
+    PASS  goals        11 of 11 items passed, 0 s
+    SIGNOFF PASS trk_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The frozen check's counts against the estimate are given in the table below. The check counts no filler cell, so
+the filler cells that the estimate included are not in its figures.
+
+===============  ========  ======  =====  ==================================================================
+Figure           Estimate  Goal    r12-2  Note
+===============  ========  ======  =====  ==================================================================
+cells_added      125       250     66     64 cells of the netlist stage and 2 delay cells of the repair
+cells_removed    145       290     0      the 142 and 4 filler cells under new cells are not counted
+cells_resized    0         0       0      .
+cells_moved      0         0       0      .
+nets_rerouted    280       560     294    126 nets of the netlist stage, 3 of the repair and the nets that
+                                          the detailed router moved beside them
+===============  ========  ======  =====  ==================================================================
+
+The figures of r12-2 against release 1.1 (run full-19) are given in the table below.
+
+===================================  ==================  ==================
+Figure                               full-19             r12-2
+===================================  ==================  ==================
+Setup, func, slow                    +0.185 ns           +0.039 ns
+Hold, func and shift, fast           +0.029 ns           +0.029 ns
+Removal, shift, fast                 +0.087 ns           +0.083 ns
+Phase loop setup, slow               +0.994 ns           +0.919 ns
+Insertion and skew, slow             2.288 and 0.365 ns  2.287 and 0.365 ns
+Insertion and skew, fast             1.031 and 0.150 ns  1.029 and 0.150 ns
+Power, clock network power           18.10, 7.98 mW      18.11, 7.98 mW
+Placed cells, cell area              36,274, 600,862     36,347, 602,473
+Registers, scan chains               4,397, 549 to 550   4,412, 549 to 565
+Static IR drop                       0.061%              0.061%
+Wire length                          1,918,568 um        1,927,735 um
+===================================  ==================  ==================
+
+The worst path of each class and mode in r12-2 is given in the table below.
+
+=====================  ===========  =========  ================================================================
+Class                  Corner       Slack      Path
+=====================  ===========  =========  ================================================================
+setup, func            slow         +0.039 ns  ``u_regs.address[9]`` to ``u_regs.access_read_data[24]``
+hold, func             fast         +0.029 ns  ``u_sample_mem_0.macro_write_data[22]`` to the SRAM's A_DIN[22]
+recovery, func         slow         +0.239 ns  engine reset synchronizer to ``u_stream_in.beat_valid``
+setup, shift           slow         +18.06 ns  lockup latch to ``u_cfg_port.access_address[1]``
+hold, shift            fast         +0.029 ns  the same path as in func
+removal, shift         fast         +0.083 ns  ``rst_n`` to ``u_compressor.u_code_gen.g1_address[7]``
+=====================  ===========  =========  ================================================================
+
+The setup margin of the register read path fell from +0.326 ns to +0.039 ns. The decode of 0x005 taps the held
+address, and the tap adds wire and load to the output of ``u_regs.address[9]``, an sg13g2_sdfrbpq_1 that now drives
+183 fF with 1.14 ns of delay. The path still meets setup, and the margin is listed open.
+
+5 Trial r12-3
+=============
+
+r12-3 tried to restore that margin with two changes in the netlist stage. Each new cell's target became the mean of
+its input nets' drivers and its output nets' loads, which put the decode next to the address flops, and
+``repair_design`` repaired the new nets with every release 1.1 cell and net held. On sign-off's parasitics the
+refusal path then missed setup by 0.92 ns, because the select now crossed the core on one wire to the refusal gate,
+and the scan enable of the new flops missed hold by 0.69 ns on an earlier copy of ``scan_en``. The repair stage
+stopped on the setup miss, and the scripts went back to the rule of r12-2. A next attempt would buffer the tap at
+the address flops and keep the decode near its loads.
+
+6 Not checked
+=============
+
+* The release run: ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone and ``--release`` on its build have not
+  been run for release 1.2.
+* 1,912 restructured cones of the netlist comparison rest on random patterns. The ECO netlist itself is proved
+  against the patched synthesis by sign-off's ``equiv``, and six compare points of ``rtl`` rest on random cycles as
+  in release 1.1.
+* The control mutant 96 survives as in release 1.1. No mutant of the default draw falls in the new logic, and a
+  second draw with ``--seed 2``, outside sign-off, caught the one that did (the 0x005 decode).

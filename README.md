@@ -9,6 +9,13 @@ hardened flat as the block `trk` on IHP SG13G2 at 117.6 MHz with six 512x32 SRAM
 
 ## Targets and results
 
+Release 1.2 adds the read-only register ERROR_POSITION as an ECO on release 1.1's layout. Its ECO passed sign-off:
+run r12-2, on a copy of release 1.1's final database from run full-19 in a development build folder, ended
+**SIGNOFF PASS** for `signoff/trk_eco.toml` (30 checks passed), and every own check, the views, `make check-views`
+and the LEF footprint comparison passed on its layout. The release run, `make signoff SIGNOFF_ARGS=--record` from
+a fresh clone followed by `signoff run signoff/trk_eco.toml --release`, has not been made yet, so release 1.2 is not
+signed off. The release 1.2 column below is from run r12-2 with the scripts of commit f6114a6.
+
 Release 1.1 is signed off. Its run full-19, a complete `make signoff SIGNOFF_ARGS=--record` from a fresh clone of
 commit ecb8544 with an empty build folder, ended **SIGNOFF PASS** with every own check and the views passing, and
 `signoff run --release` on its build (run rel-19) ended SIGNOFF PASS as well, with 30 checks passed and the record's
@@ -19,26 +26,53 @@ those runs, at commits 46803c2 and ecb8544; later commits change only documents 
 Release 1.0 (commit d7b303b, runs full-11 and rel-11) stays buildable. The runs are recorded in
 `runs/release_1_1.rst` and `runs/recovery.rst`, and release 1.0 in `runs/release.rst`.
 
-| Target | Specification | Release 1.0 (full-11) | Release 1.1 (full-18 and full-19) |
-|---|---|---|---|
-| Core clock, setup at slow | 8.503 ns (117.6 MHz) | +0.122 ns | +0.185 ns |
-| Placed timing within 5% of the period | WNS -0.43 ns or better | +0.01 ns | +0.02 ns (flow report after detailed placement) |
-| Hold, func | met at every corner | +0.022 ns at fast | +0.029 ns at fast |
-| Hold and removal, shift | met at every corner | +0.013 ns and +0.093 ns at fast | +0.029 ns and +0.087 ns at fast |
-| Phase loop slack | reported at both corners | +1.015 ns setup at slow, +0.338 ns hold at fast | +0.994 ns setup at slow, +0.323 ns hold at fast |
-| Clock insertion and skew | 2.7 ns and 0.6 ns caps | 2.182 ns and 0.411 ns at slow | 2.288 ns and 0.365 ns at slow, 1.031 ns and 0.150 ns at fast (port branch 0.341 to 0.383 ns at slow, not in the skew) |
-| Power, sign-off workload | 22.5 mW at most for release 1.1 | 34.87 mW | 18.10 mW |
-| Clock network power | 12.0 mW at most for release 1.1 | 24.65 mW | 7.98 mW |
-| Placed cells | about 31,000; 37,500 at most for release 1.1 | 42,358 | 36,274 |
-| Cell area | 620,000 um2 at most for release 1.1 | 693,607 um2 | 600,862 um2 |
-| Snapshot throughput, six channels (built) | under 34,000 cycles | 25,165 cycles | 25,165 cycles |
-| Snapshot throughput, eight channels | under 34,000 cycles | 33,357 cycles (`make bench-eight`, commit 07a00ae) | not run again (the RTL is unchanged) |
-| Outline, pins and layers | 1.3:1, west-edge pins, nothing on TopMetal2 | die 1,528.32 x 1,175.58 um | the same die, pins and supply straps; `make check-floorplan` and `make check-gds` pass |
-| DRC, LVS, antennas, routing | clean | clean | clean (SRAMs as black boxes, density not checked) |
-| Scan | eight chains within 10% | 4,397 flops in 8 chains of 549 to 550 | the same; shift simulation passes |
-| Static IR drop | 3% per rail | 0.05% | 0.061% |
-| Electrical (slew, load, fanout) | the kit's and the SDC's limits | met | met |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin map | built; `make check-views` passes | built; `make check-views` passes |
+| Target | Specification | Release 1.0 (full-11) | Release 1.1 (full-18 and full-19) | Release 1.2 ECO (r12-2, not the release run) |
+|---|---|---|---|---|
+| Core clock, setup at slow | 8.503 ns (117.6 MHz) | +0.122 ns | +0.185 ns | +0.039 ns (open item below) |
+| Placed timing within 5% of the period | WNS -0.43 ns or better | +0.01 ns | +0.02 ns (flow report after detailed placement) | not run (the ECO starts from the routed layout) |
+| Hold, func | met at every corner | +0.022 ns at fast | +0.029 ns at fast | +0.029 ns at fast |
+| Hold and removal, shift | met at every corner | +0.013 ns and +0.093 ns at fast | +0.029 ns and +0.087 ns at fast | +0.029 ns and +0.083 ns at fast |
+| Phase loop slack | reported at both corners | +1.015 ns setup at slow, +0.338 ns hold at fast | +0.994 ns setup at slow, +0.323 ns hold at fast | +0.919 ns setup at slow, +0.323 ns hold at fast |
+| Clock insertion and skew | 2.7 ns and 0.6 ns caps | 2.182 ns and 0.411 ns at slow | 2.288 ns and 0.365 ns at slow, 1.031 ns and 0.150 ns at fast (port branch 0.341 to 0.383 ns at slow, not in the skew) | 2.287 ns and 0.365 ns at slow, 1.029 ns and 0.150 ns at fast |
+| Power, sign-off workload | 22.5 mW at most for release 1.1 | 34.87 mW | 18.10 mW | 18.11 mW |
+| Clock network power | 12.0 mW at most for release 1.1 | 24.65 mW | 7.98 mW | 7.98 mW |
+| Placed cells | about 31,000; 37,500 at most for release 1.1 | 42,358 | 36,274 | 36,347 |
+| Cell area | 620,000 um2 at most for release 1.1 | 693,607 um2 | 600,862 um2 | 602,473 um2 |
+| ECO counts (frozen check, at most twice the estimate) | release 1.2 only | . | . | 66 cells added (at most 250), 0 removed, 0 resized, 0 moved, 294 nets rerouted (at most 560) |
+| Snapshot throughput, six channels (built) | under 34,000 cycles | 25,165 cycles | 25,165 cycles | 25,165 cycles |
+| Snapshot throughput, eight channels | under 34,000 cycles | 33,357 cycles (`make bench-eight`, commit 07a00ae) | not run again (the RTL is unchanged) | not run (frozen RTL unchanged) |
+| Outline, pins and layers | 1.3:1, west-edge pins, nothing on TopMetal2 | die 1,528.32 x 1,175.58 um | the same die, pins and supply straps; `make check-floorplan` and `make check-gds` pass | the same LEF footprint and pin map (`make check-footprint`) |
+| DRC, LVS, antennas, routing | clean | clean | clean (SRAMs as black boxes, density not checked) | clean |
+| Scan | eight chains within 10% | 4,397 flops in 8 chains of 549 to 550 | the same; shift simulation passes | 4,412 flops in 8 chains of 549 to 565; shift simulation passes |
+| Static IR drop | 3% per rail | 0.05% | 0.061% | 0.061% |
+| Electrical (slew, load, fanout) | the kit's and the SDC's limits | met | met | met |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin map | built; `make check-views` passes | built; `make check-views` passes | built in `build/eco/views`; `make check-views` passes |
+
+## Release 1.2
+
+Release 1.2 adds ERROR_POSITION at 0x005, the beat index and channel of the beat that a run refused as a stream
+error (`doc/interface.rst`, section 3.3). The frozen RTL, constraints and flow still rebuild release 1.1. The change
+is made as an ECO (`doc/specification.rst`, section 12, and `runs/release_1_2.rst`):
+
+- `eco/rtl.patch` and `eco/bench.patch` are applied to a copy by `make eco-source`, and `make eco-bench` and
+  `make eco-xprop` run the patched bench and the four-state bench on the patched RTL.
+- `make eco-compare` compares the patched synthesis with release 1.1's cone by cone and finds the 16 changed
+  register inputs and the new flops and clock gate. The netlist stage changes exactly those, from the added logic
+  mapped on its own, and places the new cells in the fill of release 1.1's database without moving a cell.
+- The new register has its own clock gate on a gate-level leaf of the tree, a gated tree of three buffers, and is
+  stitched into scan chain 1. Only the changed nets are routed, and the repair stage adds delay cells where
+  sign-off's parasitics show a miss (two rst_n removal paths in shift mode).
+- `signoff/trk_eco.toml` signs it off with the locked limits, a frozen table against release 1.1's database, the
+  ECO's own targets and release 1.1's power, cell and area targets as goals. `make signoff` signs off release 1.1
+  and then the ECO, with every own check and the views of both.
+
+Open in release 1.2:
+
+| Item | Figure | Reason |
+|---|---|---|
+| Release run not made | r12-2 ended SIGNOFF PASS on a copy of full-19's database | the fresh-clone run of `make signoff` and the `--release` run take about four hours together |
+| Setup margin of the register read | +0.039 ns at slow, from +0.185 ns (address[9] to access_read_data[24], +0.326 ns in release 1.1) | the decode's tap adds wire and load to the held address's flop output (183 fF, 1.14 ns on an sg13g2_sdfrbpq_1); a trial that put the decode at the address flops (r12-3) missed setup by 0.92 ns on the refusal path instead (`runs/release_1_2.rst`, section 5) |
+| Netlist comparison partly by simulation | 1,912 of 13,622 register, macro and port inputs restructured by synthesis compare equal over 262,144 random patterns, not by proof | a SAT proof of those cones did not finish within 20 minutes; sign-off's `equiv` proves the ECO's netlist against the patched synthesis |
 
 ## Release 1.1
 
