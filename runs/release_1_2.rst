@@ -90,6 +90,7 @@ folder, and not from a fresh clone.
   (``-D start=``).
 * r12-2 is the repair stage of commit f6114a6 on r12-1's routed database, with sign-off's parasitics of r12-1,
   then the flow's final stage, ``signoff run signoff/trk_eco.toml --record`` and ``make eco-post-checks``.
+* rel-r12-2 is ``signoff run signoff/trk_eco.toml --release`` on r12-2's build.
 * r12-3 is a trial of another placement rule and of ``repair_design`` on the new nets, on a copy of release 1.1's
   database (section 5). It was stopped at its repair stage and is not in any commit.
 
@@ -119,6 +120,10 @@ comparison passed on r12-2's layout.
     PASS  slack        42 of 42 items passed, 664 s
     PASS  goals        11 of 11 items passed, 0 s
     SIGNOFF PASS trk_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+``signoff run signoff/trk_eco.toml --release`` on r12-2's build (rel-r12-2) ended SIGNOFF PASS with 31 checks
+passed and the record's 17 of 17 items. At the release bars the design's own bench caught 18 of 20 control mutants,
+with survivors 91 and 96 as in release 1.1.
 
 The frozen check's counts against the estimate are given in the table below. The check counts no filler cell, so
 the filler cells that the estimate included are not in its figures.
