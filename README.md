@@ -11,8 +11,9 @@ hardened flat as the block `trk` on IHP SG13G2 at 117.6 MHz with six 512x32 SRAM
 
 Release 1.2 adds the read-only register ERROR_POSITION as an ECO on release 1.1's layout. Its ECO passed sign-off:
 run r12-2, on a copy of release 1.1's final database from run full-19 in a development build folder, ended
-**SIGNOFF PASS** for `signoff/trk_eco.toml` (30 checks passed), and every own check, the views, `make check-views`
-and the LEF footprint comparison passed on its layout. The release run, `make signoff SIGNOFF_ARGS=--record` from
+**SIGNOFF PASS** for `signoff/trk_eco.toml` (30 checks passed), every own check, the views, `make check-views` and
+the LEF footprint comparison passed on its layout, and `--release` on its build (run rel-r12-2) ended SIGNOFF PASS
+with 31 checks and the record's 17 of 17 items. The release run, `make signoff SIGNOFF_ARGS=--record` from
 a fresh clone followed by `signoff run signoff/trk_eco.toml --release`, has not been made yet, so release 1.2 is not
 signed off. The release 1.2 column below is from run r12-2 with the scripts of commit f6114a6.
 
