@@ -224,6 +224,49 @@ set new_cells [concat $new_logic $flops [list $gate]]
 set targets [place_targets $new_cells $start_cells]
 
 # ==============================================================================
+# Taps on release 1.1 nets
+# ==============================================================================
+
+# A release 1.1 net whose new loads stand far from its driver gets a buffer
+# beside the driver for them, so that its own loads see one more input and a
+# short stub. Without it the decode's tap loaded u_regs.address[9] with 183 fF
+# and took 0.29 ns from the register read path (run r12-2).
+set tap_master [$db findMaster sg13g2_buf_4]
+set tap_limit [expr {50 * $dbu}]
+set taps {}
+foreach name [lsort [dict keys $port_nets]] {
+    if {![regexp {^(address|write|start_command|stream_error|beat_index|beat_channel)} $name]} {
+        continue
+    }
+    set net [dict get $port_nets $name]
+    set loads {}
+    set places {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && ![dict exists $start_cells [[$iterm getInst] getName]]} {
+            lappend loads $iterm
+            lappend places [dict get $targets [[$iterm getInst] getName]]
+        }
+    }
+    set origin [instance_center [[net_driver $net] getInst]]
+    lassign [mean_place $places] x y
+    if {abs($x - [lindex $origin 0]) + abs($y - [lindex $origin 1]) <= $tap_limit} {
+        continue
+    }
+    set buffer [odb::dbInst_create $block $tap_master eco_tap_[llength $taps]]
+    set output [odb::dbNet_create $block eco_tap_net_[llength $taps]]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    dict set targets [$buffer getName] $origin
+    lappend taps $buffer
+}
+puts "eco: [llength $taps] release 1.1 nets tapped through a buffer beside their driver"
+set new_cells [concat $new_cells $taps]
+
+# ==============================================================================
 # Clock
 # ==============================================================================
 
