@@ -197,7 +197,7 @@ findings are given in the table below.
      - Both texts amended.
      - Testbench run ``reset_engine``.
 
-The testbench covers of R17, R18, R20, R21 and R22 ran and passed in the bench check of the ECO's sign-off run r12-2
-(commit f6114a6), on the patched RTL. The covers of R14 to R16 and R19 are that run's sign-off checks and the own
-checks on its layout, which passed. R15's chain opened between two flops of ``trk_regs`` (chain 1, 565 flops), and
+The testbench covers of R17, R18, R20, R21 and R22 ran and passed in the bench check of the ECO's sign-off runs
+r12-2 (commit f6114a6) and r12-4 (commit 2450b00), on the patched RTL. The covers of R14 to R16 and R19 are those
+runs' sign-off checks and the own checks on their layouts, which passed. R15's chain opened between two flops of ``trk_regs`` (chain 1, 565 flops), and
 R16's gate took a gate-level leaf that had 3 loads. The release run of the change has not been made yet.

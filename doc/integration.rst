@@ -339,7 +339,7 @@ hold margin. The worst difference was under 1 ps at either corner (run full-18).
 
 Release 1.2 adds the read-only register ERROR_POSITION at 0x005 (*Zarzis-TRK Interface*, section 3.3), made as an
 ECO on release 1.1's routed layout. The outline, the pins, their order and places, the supply straps, the clocks,
-the modes and the constraints are those of release 1.1. The ECO passed sign-off in run r12-2 (commit f6114a6) on a
+the modes and the constraints are those of release 1.1. The ECO passed sign-off in run r12-4 (commit 2450b00) on a
 copy of full-19's database, and its release run has not been made yet, so the figures of the other sections stay
 those of release 1.1.
 
@@ -360,11 +360,11 @@ below.
 ==========================  ====================================================================================
 View                        Change from release 1.1
 ==========================  ====================================================================================
-trk.lef                     equal to release 1.1's file, antenna areas included (run r12-2), and held to its
+trk.lef                     equal to release 1.1's file, antenna areas included (runs r12-2 and r12-4), and held to its
                             SIZE, pins and pin shapes by ``make check-footprint``
 trk_*.lib                   the same ports and arcs, with values from the ECO's layout (the largest
                             clock-to-output shift and the output hold optimism move by 1 ps)
-trk.v, trk_pwr.v            73 cells added (the ECO's 66 and 7 antenna diodes), none removed (run r12-2)
+trk.v, trk_pwr.v            110 cells added (the ECO's 95 and 15 antenna diodes), none removed (run r12-4)
 trk_*.spef                  the new and rerouted nets, from the sign-off extraction of the ECO's layout
 trk.gds                     the ECO's cells, their fill and wires
 trk_*.sdc, trk_pins.csv     equal to release 1.1's files

@@ -9,6 +9,14 @@ copy in ``build/eco/source``, and the ECO stages in ``eco/`` change a copy of re
 ``signoff/trk_eco.toml`` signs the result off with the locked limits, the modes, macros, offsets and crossings of
 release 1.1, a frozen table against release 1.1's database and the goals below.
 
+.. image:: eco_layout_1_2.png
+
+The picture shows r12-4's final database, drawn by ``eco/eco_image.py``: release 1.1's cells pale, the SRAMs grey,
+and the 110 cells that the ECO added (logic, flops, clock gate and buffers, tap and fanout buffers, delay cells and
+antenna diodes) in magenta, over the whole die on the left and in the framed region on the right. Most new cells
+stand between the register read flops and the stream input's beat registers, and the decode and tap buffers near
+the held address in the west.
+
 1 Estimate
 ==========
 
@@ -93,6 +101,10 @@ folder, and not from a fresh clone.
 * rel-r12-2 is ``signoff run signoff/trk_eco.toml --release`` on r12-2's build.
 * r12-3 is a trial of another placement rule and of ``repair_design`` on the new nets, on a copy of release 1.1's
   database (section 5). It was stopped at its repair stage and is not in any commit.
+* r12-4 is the ECO of commit 2450b00, which adds the tap buffers (section 5), from the netlist stage through the
+  repair stage on a copy of release 1.1's database, followed by ``signoff run signoff/trk_eco.toml``,
+  ``make eco-checks`` and ``make eco-post-checks``. Its sign-off compared the figures with runs/signoff.csv, whose
+  ECO row r12-2 recorded.
 
 4 Outcome
 =========
@@ -125,71 +137,92 @@ comparison passed on r12-2's layout.
 passed and the record's 17 of 17 items. At the release bars the design's own bench caught 18 of 20 control mutants,
 with survivors 91 and 96 as in release 1.1.
 
+The setup margin of the register read path fell from +0.326 ns to +0.039 ns in r12-2. The decode of 0x005 taps the
+held address, and the tap added wire and load to the output of ``u_regs.address[9]``, an sg13g2_sdfrbpq_1 that then
+drove 183 fF with 1.14 ns of delay. r12-4 feeds such taps through a buffer beside the driver (section 5), which
+brought the path back to +0.256 ns. Its sign-off passed with 31 checks, and every own check, the views and the
+footprint comparison passed on its layout. r12-4 is the ECO's result.
+
+::
+
+    PASS  frozen       5 of 5 items passed, 161 s
+    PASS  slack        42 of 42 items passed, 381 s
+    PASS  equiv        6 of 6 items passed, 391 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS trk_eco: 31 passed; not applicable: rebuilt, levels, faults
+
 The frozen check's counts against the estimate are given in the table below. The check counts no filler cell, so
 the filler cells that the estimate included are not in its figures.
 
-===============  ========  ======  =====  ==================================================================
-Figure           Estimate  Goal    r12-2  Note
-===============  ========  ======  =====  ==================================================================
-cells_added      125       250     66     64 cells of the netlist stage and 2 delay cells of the repair
-cells_removed    145       290     0      the 142 and 4 filler cells under new cells are not counted
-cells_resized    0         0       0      .
-cells_moved      0         0       0      .
-nets_rerouted    280       560     294    126 nets of the netlist stage, 3 of the repair and the nets that
-                                          the detailed router moved beside them
-===============  ========  ======  =====  ==================================================================
+===============  ========  ======  =====  =====  ============================================================
+Figure           Estimate  Goal    r12-2  r12-4  Note
+===============  ========  ======  =====  =====  ============================================================
+cells_added      125       250     66     95     r12-4: 93 cells of the netlist stage, 29 tap buffers among
+                                                 them, and 2 delay cells of the repair
+cells_removed    145       290     0      0      the filler cells under new cells are not counted
+cells_resized    0         0       0      0      .
+cells_moved      0         0       0      0      .
+nets_rerouted    280       560     294    372    the nets of the netlist and repair stages and those that the
+                                                 detailed router moved beside them
+===============  ========  ======  =====  =====  ============================================================
 
-The figures of r12-2 against release 1.1 (run full-19) are given in the table below.
+The estimate did not foresee the tap buffers, which came after it, and r12-4's counts stay within the goals.
 
-===================================  ==================  ==================
-Figure                               full-19             r12-2
-===================================  ==================  ==================
-Setup, func, slow                    +0.185 ns           +0.039 ns
-Hold, func and shift, fast           +0.029 ns           +0.029 ns
-Removal, shift, fast                 +0.087 ns           +0.083 ns
-Phase loop setup, slow               +0.994 ns           +0.919 ns
-Insertion and skew, slow             2.288 and 0.365 ns  2.287 and 0.365 ns
-Insertion and skew, fast             1.031 and 0.150 ns  1.029 and 0.150 ns
-Power, clock network power           18.10, 7.98 mW      18.11, 7.98 mW
-Placed cells, cell area              36,274, 600,862     36,347, 602,473
-Registers, scan chains               4,397, 549 to 550   4,412, 549 to 565
-Static IR drop                       0.061%              0.061%
-Wire length                          1,918,568 um        1,927,735 um
-===================================  ==================  ==================
+The figures of r12-2 and r12-4 against release 1.1 (run full-19) are given in the table below.
 
-The worst path of each class and mode in r12-2 is given in the table below.
+===================================  ==================  ==================  ==================
+Figure                               full-19             r12-2               r12-4
+===================================  ==================  ==================  ==================
+Setup, func, slow                    +0.185 ns           +0.039 ns           +0.118 ns
+Hold, func and shift, fast           +0.029 ns           +0.029 ns           +0.029 ns
+Removal, shift, fast                 +0.087 ns           +0.083 ns           +0.080 ns
+Phase loop setup, slow               +0.994 ns           +0.919 ns           +0.983 ns
+Insertion and skew, slow             2.288 and 0.365 ns  2.287 and 0.365 ns  2.287 and 0.365 ns
+Insertion and skew, fast             1.031 and 0.150 ns  1.029 and 0.150 ns  1.029 and 0.150 ns
+Power, clock network power           18.10, 7.98 mW      18.11, 7.98 mW      18.12, 7.99 mW
+Placed cells, cell area              36,274, 600,862     36,347, 602,473     36,384, 602,938
+Registers, scan chains               4,397, 549 to 550   4,412, 549 to 565   4,412, 549 to 565
+Static IR drop                       0.061%              0.061%              0.061%
+Wire length                          1,918,568 um        1,927,735 um        1,935,572 um
+===================================  ==================  ==================  ==================
+
+The worst path of each class and mode in r12-4 is given in the table below.
 
 =====================  ===========  =========  ================================================================
 Class                  Corner       Slack      Path
 =====================  ===========  =========  ================================================================
-setup, func            slow         +0.039 ns  ``u_regs.address[9]`` to ``u_regs.access_read_data[24]``
-hold, func             fast         +0.029 ns  ``u_sample_mem_0.macro_write_data[22]`` to the SRAM's A_DIN[22]
-recovery, func         slow         +0.239 ns  engine reset synchronizer to ``u_stream_in.beat_valid``
+setup, func            slow         +0.118 ns  ``u_compressor.u_code_gen.g1_address[1]`` to ``code_bits[1]``
+hold, func             fast         +0.029 ns  ``u_sample_mem_2.macro_write_data[21]`` to the SRAM's A_DIN[21]
+recovery, func         slow         +0.288 ns  engine reset synchronizer to ``u_stream_in.beat_valid``
 setup, shift           slow         +18.06 ns  lockup latch to ``u_cfg_port.access_address[1]``
 hold, shift            fast         +0.029 ns  the same path as in func
-removal, shift         fast         +0.083 ns  ``rst_n`` to ``u_compressor.u_code_gen.g1_address[7]``
+removal, shift         fast         +0.080 ns  ``rst_n`` to ``u_sample_mem_1.write_enable``
 =====================  ===========  =========  ================================================================
 
-The setup margin of the register read path fell from +0.326 ns to +0.039 ns. The decode of 0x005 taps the held
-address, and the tap adds wire and load to the output of ``u_regs.address[9]``, an sg13g2_sdfrbpq_1 that now drives
-183 fF with 1.14 ns of delay. The path still meets setup, and the margin is listed open.
+The worst setup path is a release 1.1 path of the code generator that the ECO did not change (+0.185 ns in
+full-19 on its twin from g2_address[1]). It moves with the wires that the detailed router moved beside the ECO's
+nets, and the margin below release 1.1's is listed open.
 
-5 Trial r12-3
-=============
+5 Trials r12-3 and r12-4
+========================
 
 r12-3 tried to restore that margin with two changes in the netlist stage. Each new cell's target became the mean of
 its input nets' drivers and its output nets' loads, which put the decode next to the address flops, and
 ``repair_design`` repaired the new nets with every release 1.1 cell and net held. On sign-off's parasitics the
 refusal path then missed setup by 0.92 ns, because the select now crossed the core on one wire to the refusal gate,
 and the scan enable of the new flops missed hold by 0.69 ns on an earlier copy of ``scan_en``. The repair stage
-stopped on the setup miss, and the scripts went back to the rule of r12-2. A next attempt would buffer the tap at
-the address flops and keep the decode near its loads.
+stopped on the setup miss, and the scripts went back to the rule of r12-2.
+
+r12-4 kept r12-2's placement rule and fed the new loads of each release 1.1 net whose new loads stand over 50 um
+from its driver through an sg13g2_buf_4 placed beside the driver. 29 of the 31 tapped nets got such a buffer. The
+drivers of release 1.1 then see one more input and a short stub, and the register read path came back to
++0.256 ns.
 
 6 Not checked
 =============
 
 * The release run: ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone and ``--release`` on its build have not
-  been run for release 1.2.
+  been run for release 1.2, and ``--release`` ran on r12-2's build only.
 * 1,912 restructured cones of the netlist comparison rest on random patterns. The ECO netlist itself is proved
   against the patched synthesis by sign-off's ``equiv``, and six compare points of ``rtl`` rest on random cycles as
   in release 1.1.

@@ -38,11 +38,12 @@ r12-1          60bc419  ECO          +0.038      0           -0.046     not read
 r12-2          f6114a6  ECO repair   +0.039      0           +0.029     not read  0          36,347 cells, 602,473
 rel-r12-2      f6114a6  release      +0.039      0           +0.029     not read  0          602,473
 r12-3          none     ECO trial    -0.921      not read    -0.685     not read  not read   stopped at the repair
+r12-4          2450b00  ECO repair   +0.118      0           +0.029     not read  0          36,384 cells, 602,938
 =============  =======  ===========  ==========  ==========  =========  ========  =========  ==========================
 
 Records:
 
-* *Release 1.2* (runs r12-1, r12-2, rel-r12-2 and r12-3) in ``release_1_2.rst``. They ran the ECO on a copy of full-19's final
+* *Release 1.2* (runs r12-1, r12-2, rel-r12-2, r12-3 and r12-4) in ``release_1_2.rst``. They ran the ECO on a copy of full-19's final
   database in a development build folder. Slack and hold are from ``signoff`` on the ECO's layout, with r12-1's hold
   figure the shift-mode removal miss, and r12-3's from the repair stage's timing on sign-off's parasitics.
 * *Release 1.1* (runs rc-12, full-16, eco-16, full-17, eco-17, full-18, rel-18, full-19 and rel-19) in

@@ -10,12 +10,12 @@ hardened flat as the block `trk` on IHP SG13G2 at 117.6 MHz with six 512x32 SRAM
 ## Targets and results
 
 Release 1.2 adds the read-only register ERROR_POSITION as an ECO on release 1.1's layout. Its ECO passed sign-off:
-run r12-2, on a copy of release 1.1's final database from run full-19 in a development build folder, ended
-**SIGNOFF PASS** for `signoff/trk_eco.toml` (30 checks passed), every own check, the views, `make check-views` and
-the LEF footprint comparison passed on its layout, and `--release` on its build (run rel-r12-2) ended SIGNOFF PASS
-with 31 checks and the record's 17 of 17 items. The release run, `make signoff SIGNOFF_ARGS=--record` from
+run r12-4, on a copy of release 1.1's final database from run full-19 in a development build folder, ended
+**SIGNOFF PASS** for `signoff/trk_eco.toml` (31 checks passed, record 17 of 17), and every own check, the views,
+`make check-views` and the LEF footprint comparison passed on its layout. The earlier ECO run r12-2 also passed, at
+the release bars too (run rel-r12-2), with less setup margin. The release run, `make signoff SIGNOFF_ARGS=--record` from
 a fresh clone followed by `signoff run signoff/trk_eco.toml --release`, has not been made yet, so release 1.2 is not
-signed off. The release 1.2 column below is from run r12-2 with the scripts of commit f6114a6.
+signed off. The release 1.2 column below is from run r12-4 with the scripts of commit 2450b00.
 
 Release 1.1 is signed off. Its run full-19, a complete `make signoff SIGNOFF_ARGS=--record` from a fresh clone of
 commit ecb8544 with an empty build folder, ended **SIGNOFF PASS** with every own check and the views passing, and
@@ -27,19 +27,19 @@ those runs, at commits 46803c2 and ecb8544; later commits change only documents 
 Release 1.0 (commit d7b303b, runs full-11 and rel-11) stays buildable. The runs are recorded in
 `runs/release_1_1.rst` and `runs/recovery.rst`, and release 1.0 in `runs/release.rst`.
 
-| Target | Specification | Release 1.0 (full-11) | Release 1.1 (full-18 and full-19) | Release 1.2 ECO (r12-2, not the release run) |
+| Target | Specification | Release 1.0 (full-11) | Release 1.1 (full-18 and full-19) | Release 1.2 ECO (r12-4, not the release run) |
 |---|---|---|---|---|
-| Core clock, setup at slow | 8.503 ns (117.6 MHz) | +0.122 ns | +0.185 ns | +0.039 ns (open item below) |
+| Core clock, setup at slow | 8.503 ns (117.6 MHz) | +0.122 ns | +0.185 ns | +0.118 ns (open item below) |
 | Placed timing within 5% of the period | WNS -0.43 ns or better | +0.01 ns | +0.02 ns (flow report after detailed placement) | not run (the ECO starts from the routed layout) |
 | Hold, func | met at every corner | +0.022 ns at fast | +0.029 ns at fast | +0.029 ns at fast |
-| Hold and removal, shift | met at every corner | +0.013 ns and +0.093 ns at fast | +0.029 ns and +0.087 ns at fast | +0.029 ns and +0.083 ns at fast |
-| Phase loop slack | reported at both corners | +1.015 ns setup at slow, +0.338 ns hold at fast | +0.994 ns setup at slow, +0.323 ns hold at fast | +0.919 ns setup at slow, +0.323 ns hold at fast |
+| Hold and removal, shift | met at every corner | +0.013 ns and +0.093 ns at fast | +0.029 ns and +0.087 ns at fast | +0.029 ns and +0.080 ns at fast |
+| Phase loop slack | reported at both corners | +1.015 ns setup at slow, +0.338 ns hold at fast | +0.994 ns setup at slow, +0.323 ns hold at fast | +0.983 ns setup at slow, +0.323 ns hold at fast |
 | Clock insertion and skew | 2.7 ns and 0.6 ns caps | 2.182 ns and 0.411 ns at slow | 2.288 ns and 0.365 ns at slow, 1.031 ns and 0.150 ns at fast (port branch 0.341 to 0.383 ns at slow, not in the skew) | 2.287 ns and 0.365 ns at slow, 1.029 ns and 0.150 ns at fast |
-| Power, sign-off workload | 22.5 mW at most for release 1.1 | 34.87 mW | 18.10 mW | 18.11 mW |
-| Clock network power | 12.0 mW at most for release 1.1 | 24.65 mW | 7.98 mW | 7.98 mW |
-| Placed cells | about 31,000; 37,500 at most for release 1.1 | 42,358 | 36,274 | 36,347 |
-| Cell area | 620,000 um2 at most for release 1.1 | 693,607 um2 | 600,862 um2 | 602,473 um2 |
-| ECO counts (frozen check, at most twice the estimate) | release 1.2 only | . | . | 66 cells added (at most 250), 0 removed, 0 resized, 0 moved, 294 nets rerouted (at most 560) |
+| Power, sign-off workload | 22.5 mW at most for release 1.1 | 34.87 mW | 18.10 mW | 18.12 mW |
+| Clock network power | 12.0 mW at most for release 1.1 | 24.65 mW | 7.98 mW | 7.99 mW |
+| Placed cells | about 31,000; 37,500 at most for release 1.1 | 42,358 | 36,274 | 36,384 |
+| Cell area | 620,000 um2 at most for release 1.1 | 693,607 um2 | 600,862 um2 | 602,938 um2 |
+| ECO counts (frozen check, at most twice the estimate) | release 1.2 only | . | . | 95 cells added (at most 250), 0 removed, 0 resized, 0 moved, 372 nets rerouted (at most 560) |
 | Snapshot throughput, six channels (built) | under 34,000 cycles | 25,165 cycles | 25,165 cycles | 25,165 cycles |
 | Snapshot throughput, eight channels | under 34,000 cycles | 33,357 cycles (`make bench-eight`, commit 07a00ae) | not run again (the RTL is unchanged) | not run (frozen RTL unchanged) |
 | Outline, pins and layers | 1.3:1, west-edge pins, nothing on TopMetal2 | die 1,528.32 x 1,175.58 um | the same die, pins and supply straps; `make check-floorplan` and `make check-gds` pass | the same LEF footprint and pin map (`make check-footprint`) |
@@ -61,8 +61,9 @@ is made as an ECO (`doc/specification.rst`, section 12, and `runs/release_1_2.rs
   register inputs and the new flops and clock gate. The netlist stage changes exactly those, from the added logic
   mapped on its own, and places the new cells in the fill of release 1.1's database without moving a cell.
 - The new register has its own clock gate on a gate-level leaf of the tree, a gated tree of three buffers, and is
-  stitched into scan chain 1. Only the changed nets are routed, and the repair stage adds delay cells where
-  sign-off's parasitics show a miss (two rst_n removal paths in shift mode).
+  stitched into scan chain 1. A release 1.1 net whose new loads stand far from its driver feeds them through a
+  buffer beside the driver. Only the changed nets are routed, and the repair stage adds delay cells where sign-off's
+  parasitics show a miss (two rst_n removal paths in shift mode).
 - `signoff/trk_eco.toml` signs it off with the locked limits, a frozen table against release 1.1's database, the
   ECO's own targets and release 1.1's power, cell and area targets as goals. `make signoff` signs off release 1.1
   and then the ECO, with every own check and the views of both.
@@ -71,8 +72,8 @@ Open in release 1.2:
 
 | Item | Figure | Reason |
 |---|---|---|
-| Release run not made | r12-2 ended SIGNOFF PASS on a copy of full-19's database | the fresh-clone run of `make signoff` and the `--release` run take about four hours together |
-| Setup margin of the register read | +0.039 ns at slow, from +0.185 ns (address[9] to access_read_data[24], +0.326 ns in release 1.1) | the decode's tap adds wire and load to the held address's flop output (183 fF, 1.14 ns on an sg13g2_sdfrbpq_1); a trial that put the decode at the address flops (r12-3) missed setup by 0.92 ns on the refusal path instead (`runs/release_1_2.rst`, section 5) |
+| Release run not made | r12-4 ended SIGNOFF PASS on a copy of full-19's database | the fresh-clone run of `make signoff` and the `--release` run take about four hours together |
+| Setup margin below release 1.1's | +0.118 ns at slow against +0.185 ns, on the code generator's path from g1_address[1] to code_bits[1] | that release 1.1 path was not changed by the ECO, and it moves with the wires that the detailed router moved beside the ECO's nets; the register read path, which the decode's tap took to +0.039 ns in r12-2, is at +0.256 ns with the tap buffers (+0.326 ns in release 1.1) (`runs/release_1_2.rst`, sections 4 and 5) |
 | Netlist comparison partly by simulation | 1,912 of 13,622 register, macro and port inputs restructured by synthesis compare equal over 262,144 random patterns, not by proof | a SAT proof of those cones did not finish within 20 minutes; sign-off's `equiv` proves the ECO's netlist against the patched synthesis |
 
 ## Release 1.1
@@ -168,8 +169,12 @@ Closed:
   parasitics. Run full-18 met every release 1.1 target with SIGNOFF PASS, and `signoff run --release` on its build
   ended SIGNOFF PASS (run rel-18, `runs/release_1_1.rst`, `runs/recovery.rst`). Runs full-19 and rel-19 repeated
   both from a fresh clone of commit ecb8544 with the same layout and figures. `signoff/pending` is empty.
+- Release 1.2 ECO: ERROR_POSITION in the interface document, its plan and review, the RTL and bench patches, the
+  scripted ECO stages and `signoff/trk_eco.toml`; run r12-4 ended SIGNOFF PASS with every own check and the views on
+  a copy of release 1.1's database (`runs/release_1_2.rst`).
 
 Open:
+- Release 1.2's release run from a fresh clone has not been made, so release 1.2 is not signed off.
 - The RTL assertions are not gated by reset, so a simulation that starts from random flop values prints them in the
   first cycles before the engine reset acts. The gated RTL (commit 7059a59) passed its own random-start and
   planted-violation bench, but Yosys maps its netlist differently, and that layout (run full-5) had one pin that the
@@ -210,7 +215,10 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus
 | `make place` | Synthesis through detailed placement in `build/flow/` |
 | `make finish` | Through routing to `6_final.gds` |
 | `make eco` | Extracts the routed layout with `signoff`, repairs slew, load and timing and mends shift-mode hold on that SPEF, groups the tie cells again, and writes the final report and GDS again |
-| `make signoff` | Rebuilds everything through the ECO stage, runs every own check, the full `signoff run`, the SRAM and port reports and the views; fails if any fails. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `make signoff` | Rebuilds everything through the ECO stage, runs every own check, the full `signoff run`, the SRAM and port reports and the views; then applies the release 1.2 ECO and does the same for it (`make signoff-eco`); fails if any fails. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `make eco-source` | The patched copy of the RTL, bench and design.json in `build/eco/source`; `make eco-bench` and `make eco-xprop` run the bench and the four-state bench on it |
+| `make eco-layout` | The release 1.2 ECO on release 1.1's final database: patched synthesis, comparison, netlist, placement, routing, repair and final stages in `build/eco/flow` |
+| `make eco-checks`, `make eco-post-checks` | Every own check of release 1.1 on the ECO's layout, its views in `build/eco/views` and the LEF footprint comparison (`make check-footprint`) |
 | `make views` | The hand-off views from the signed-off database, and `make check-views` their check |
 | `make count-cells` | The final layout's cells by kind |
 | `make check-ties` | Every tie cell's fanout and distance to its loads |
