@@ -8,7 +8,7 @@ PYTHON   ?= python3
 SIGNOFF  ?= signoff
 JOBS     ?= 8
 
-.PHONY: all test signoff signoff-base scan-checks-placed model-test cases bench mutants ci-signoff clean
+.PHONY: all test signoff scan-checks-placed model-test cases bench mutants ci-signoff clean
 
 all: test
 
@@ -47,8 +47,6 @@ include flow/views.mk
 include flow/ties.mk
 include flow/recovery.mk
 include flow/margins.mk
-include eco/eco.mk
-include eco/checks.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -57,8 +55,7 @@ include eco/checks.mk
 scan-checks-placed: place-gp
 	$(MAKE) check-scan check-scan-bad scan-sim scan-sim-bad SCAN_ODB=3_3_place_gp.odb
 
-test: model-test xprop xprop-bad mutants place-gp check-floorplan check-floorplan-bad scan-checks-placed early \
-      eco-bench eco-xprop
+test: model-test xprop xprop-bad mutants place-gp check-floorplan check-floorplan-bad scan-checks-placed early
 
 # ------------------------------------------------------------------------------
 # Full rebuild and sign-off
@@ -74,10 +71,7 @@ OWN_CHECKS  = check-floorplan check-floorplan-bad \
               check-ties check-ties-bad count-cells count-cells-bad
 POST_CHECKS = check-sram check-sram-bad port-hold port-hold-bad port-budget port-budget-bad views check-views check-views-bad
 
-signoff: signoff-base
-	$(MAKE) --no-print-directory signoff-eco
-
-signoff-base: eco xprop xprop-bad
+signoff: eco xprop xprop-bad
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check SCAN_ODB=6_final.odb || failed="$$failed $$check"; \

@@ -25,8 +25,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 8.503,
-      "target_ns": 8.503
+      "period_ns": 8.500,
+      "target_ns": 8.500
     },
     {
       "port": "cfg_clk",

@@ -7,7 +7,7 @@
 # Clocks
 # ============================================================================
 
-create_clock -name clk -period 8.503 [get_ports clk]
+create_clock -name clk -period 8.500 [get_ports clk]
 set_clock_uncertainty -setup 0.26 [get_clocks clk]
 set_clock_uncertainty -hold  0.05 [get_clocks clk]
 
@@ -80,7 +80,7 @@ set_output_delay -clock cfg_clk -min 0.0 $register_outputs
 # at 0 keeps out of the flops, but Liberty keeps their checks. It has no
 # budget here, so its paths are bounded to one clk period. scan_out is held
 # low by test_mode.
-set_max_delay 8.503 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay 8.500 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 
 # ============================================================================
 # Register read (clk)
@@ -98,7 +98,7 @@ set_multicycle_path 1 -hold  -from [get_cells {u_regs.address*}] -to [get_cells 
 
 # rst_n reaches only the first stage of the engine reset synchronizer, so its
 # wire is bounded to one clk period and carries no hold check
-set_max_delay 8.503 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 8.500 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # cfg_rst_n reaches only the first stage of the configuration reset
@@ -113,7 +113,7 @@ set_false_path -hold -from [get_ports cfg_rst_n]
 # From cfg_clk to clk the request enters trk_sync, and the held address,
 # write enable and write data are stable whenever the engine samples them, so
 # these paths are bounded to one clk period and carry no hold check
-set_max_delay 8.503 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay 8.500 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 
 # From clk to cfg_clk the acknowledge and the engine-reset flag enter

@@ -162,9 +162,6 @@ proc clock_source {inst} {
         if {[string match sg13g2_slgcp* [$master getName]]} {
             return gate
         }
-        if {[[$driver getInst] getName] eq "clock_port_root"} {
-            return port
-        }
         set input [[$driver getInst] findITerm A]
         if {$input eq "NULL" || [$input getNet] eq "NULL"} {
             return other
@@ -318,8 +315,8 @@ unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_propagated_clock [all_clocks]
 mend_hold -from [all_inputs -no_clocks]
 
-# In shift mode the register port's registers take clk from the port branch,
-# ahead of the tree, so paths from them into the clk domain are mended here
+# In shift mode the register port's registers take clk through the mux after
+# the tree, so paths between them and the clk domain are mended here too
 mend_hold
 
 unset_input_delay -clock [get_clocks clk] [all_inputs]

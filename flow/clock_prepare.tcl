@@ -195,14 +195,10 @@ foreach iterm $sinks {
 }
 global_connect
 
-# Port branch
-# The first registers of the stream inputs, and the clock mux's test input
-# that clocks the register port's registers in shift mode, take the clock
-# from a branch of its own at the clk pin, a buffer that drives one leaf
-# buffer for each group of at most eight registers. Their clock then leads
-# the tree's by about 1.4 ns at the slow corner and 0.6 ns at the fast one,
-# and the inputs' hold needs few delay cells. Stream registers placed away
-# from the pins are moved to them.
+# Stream registers at their pins
+# The first registers of the stream inputs are moved to the pins when they
+# stand far from them, as the floorplan plans, so that the input paths and
+# their hold delay cells stay short. They stay on the tree.
 set nets {}
 foreach bterm [$block getBTerms] {
     if {[string match {s_axis_t[dvl]*} [$bterm getName]] && [$bterm getIoType] eq "INPUT"} {
@@ -248,59 +244,7 @@ foreach inst $port_registers {
         incr moved
     }
 }
-
-set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clock_port_root]
-set port_net    [odb::dbNet_create $block clock_port_net]
-$port_net setSigType CLOCK
-[$port_buffer findITerm A] connect [$clock_port getNet]
-[$port_buffer findITerm X] connect $port_net
-$port_buffer setLocation [expr {round(($root_x + 6.0) * $dbu)}] [expr {round($root_y * $dbu)}]
-$port_buffer setPlacementStatus PLACED
-
-set sinks {}
-foreach inst $port_registers {
-    set clock_pin [$inst findITerm CLK]
-    $clock_pin disconnect
-    lassign [$inst getLocation] x y
-    lappend sinks [list $clock_pin $x $y]
-}
-set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
-set leaves 0
-foreach group [split_sinks $sinks 8 [expr {60 * $dbu}]] {
-    set leaf [odb::dbInst_create $block $leaf_master clock_port_leaf$leaves]
-    set net  [odb::dbNet_create $block clock_port_leaf_net$leaves]
-    $net setSigType CLOCK
-    [$leaf findITerm A] connect $port_net
-    [$leaf findITerm X] connect $net
-    foreach sink $group {
-        [lindex $sink 0] connect $net
-    }
-    place_beside $leaf $group
-    incr leaves
-}
-# The mux joins the leaf with the fewest registers, as the branch buffer
-# already drives the kit's limit of eight leaves
-set mux_net ""
-set fewest  9
-foreach iterm [$port_net getITerms] {
-    if {![$iterm isInputSignal]} {
-        continue
-    }
-    set leaf_net [[[$iterm getInst] getFirstOutput] getNet]
-    set count [expr {[llength [$leaf_net getITerms]] - 1}]
-    if {$count < $fewest} {
-        set fewest  $count
-        set mux_net $leaf_net
-    }
-}
-if {$mux_net eq "" || $fewest > 7} {
-    error "clock_prepare: no port leaf has room for the clock mux"
-}
-set mux_pin [[$block findInst u_cfg_clock_mux.u_cell] findITerm A1]
-$mux_pin disconnect
-$mux_pin connect $mux_net
-global_connect
-puts "clock_prepare: [llength $port_registers] stream registers and the clock mux on $leaves port leaves, $moved moved to the pins"
+puts "clock_prepare: [llength $port_registers] stream registers on the tree, $moved moved to the pins"
 
 # Legal places for the new cells
 # The tree builder files its sinks by location and drops one of two sinks on

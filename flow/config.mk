@@ -49,7 +49,7 @@ export VERILOG_FILES = $(TRK_ROOT)/rtl/trk_pkg.sv \
 export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_HIERARCHICAL     = 0
 export ABC_AREA               = 1
-export ABC_CLOCK_PERIOD_IN_PS = 8503
+export ABC_CLOCK_PERIOD_IN_PS = 8500
 
 # Inferred memories are mapped to flip-flops before synthesis, so that each
 # register keeps its RTL name and place
@@ -88,8 +88,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TRK_FLOW)/scan_stitch.tcl
 # Clock tree
 # ==============================================================================
 
-# The root buffer, the trunk, the port branch, the gate copies and the SRAM
-# clock pins are handled around the tree builder, and timing is repaired once the SDC has
+# The root buffer, the trunk, the gate copies and the SRAM clock pins are
+# handled around the tree builder, and timing is repaired once the SDC has
 # been read again with the tree built
 export PRE_CTS_TCL            = $(TRK_FLOW)/clock_prepare.tcl
 export POST_CTS_TCL           = $(TRK_FLOW)/clock_finish.tcl
@@ -105,10 +105,10 @@ export CAP_MARGIN         = 40
 export SETUP_SLACK_MARGIN = 0.5
 
 # Leaves of at most 8 sinks, since the kit's fanout limit of 8 holds on clock
-# nets too. The trunk's end, the port branch, the configuration clock and
-# every gate copy get a tree, which clock_prepare.tcl adds to the list. The
-# tree's inner levels take the largest buffer and its leaves the next, which
-# clock_finish.tcl then sizes by load. Dummy loads are left out, since the
+# nets too. The trunk's end, the configuration clock and every gate copy get
+# a tree, which clock_prepare.tcl adds to the list. The tree's inner levels
+# take the largest buffer and its leaves the next, which clock_finish.tcl
+# then sizes by load. Dummy loads are left out, since the
 # register tree is balanced against the gated trees by delay at its root. The
 # tree gets no non-default rule, which can stop the repair after it
 # (ODB-0445).

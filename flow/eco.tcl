@@ -147,8 +147,8 @@ unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_propagated_clock [all_clocks]
 mend_hold $::env(ECO_SHIFT_HOLD_MARGIN) -from [all_inputs -no_clocks]
 
-# The register port's registers take clk from the port branch in shift mode,
-# so paths from them into the clk domain are mended here too
+# In shift mode the register port's registers take clk through the mux after
+# the tree, so paths between them and the clk domain are mended here too
 mend_hold $::env(HOLD_SLACK_MARGIN)
 
 unset_input_delay -clock [get_clocks clk] [all_inputs]

@@ -188,14 +188,16 @@ check-clock:
 	$(call ORFS_RUN,scripts/check_clock.tcl,check_clock_fast) CHECK_ODB=$(CLOCK_ODB) CLOCK_CORNER=fast NUM_CORES=4
 
 check-clock-bad:
-	@if $(call ORFS_RUN,scripts/check_clock.tcl,check_clock_bad) CHECK_ODB=$(CLOCK_ODB) CLOCK_CORNER=slow NUM_CORES=4 \
-	        CHECK_CASE=$(TRK_ROOT)/tests/cases/clock_sram_early.tcl > $(FLOW_WORK)/check_clock_bad.log 2>&1; then \
-	    echo "check-clock-bad: the checker passed the bad case"; exit 1; \
-	elif ! grep -q "check_clock: FAIL skew" $(FLOW_WORK)/check_clock_bad.log; then \
-	    echo "check-clock-bad: the checker failed for another reason"; tail -20 $(FLOW_WORK)/check_clock_bad.log; exit 1; \
-	else \
-	    echo "check-clock-bad: the checker refused the early SRAM clock, as it should"; \
-	fi
+	@for case in clock_sram_early clock_port_branch; do \
+	    if $(call ORFS_RUN,scripts/check_clock.tcl,check_clock_$$case) CHECK_ODB=$(CLOCK_ODB) CLOCK_CORNER=slow NUM_CORES=4 \
+	            CHECK_CASE=$(TRK_ROOT)/tests/cases/$$case.tcl > $(FLOW_WORK)/check_clock_$$case.log 2>&1; then \
+	        echo "check-clock-bad: the checker passed the bad case $$case"; exit 1; \
+	    elif ! grep -q "check_clock: FAIL skew" $(FLOW_WORK)/check_clock_$$case.log; then \
+	        echo "check-clock-bad: the checker failed $$case for another reason"; tail -20 $(FLOW_WORK)/check_clock_$$case.log; exit 1; \
+	    else \
+	        echo "check-clock-bad: the checker refused $$case, as it should"; \
+	    fi; \
+	done
 
 GDS_FILE   ?= $(FLOW_RESULTS)/6_final.gds
 PYTHON_EXE ?= python3

@@ -81,32 +81,23 @@ if {$routed && [file exists $spef] && [file mtime $spef] >= [file mtime $odb_fil
 # Sinks
 # ==============================================================================
 
-# Flops on the port branch are clocked early on purpose and are held to the
-# insertion cap alone, and the clock gates lead their trees, so neither
-# counts in the skew
-proc on_port_branch {inst} {
-    set net [[$inst findITerm CLK] getNet]
-    while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
-        if {[[$driver getInst] getName] eq "clock_port_root"} {
-            return 1
-        }
-        set input [[$driver getInst] findITerm A]
-        if {$input eq "NULL"} {
-            return 0
-        }
-        set net [$input getNet]
-    }
-    return 0
+# Every flop, latch and SRAM clock pin that the clock reaches is a sink and
+# counts in the skew. The clock gates lead their trees, so their clock pins
+# are reported apart.
+set groups  [dict create flops {} latches {} srams {} gates {}]
+set latches [dict create]
+foreach cell [all_registers -clock $clock_name -level_sensitive -cells] {
+    dict set latches [get_full_name $cell] 1
 }
 
-set groups [dict create flops {} port {} gates {} srams {}]
-
-foreach pin [all_registers -rise_clock $clock_name -clock_pins] {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {[[$inst getMaster] isBlock]} {
+foreach pin [all_registers -clock $clock_name -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
         dict lappend groups srams $pin
-    } elseif {[on_port_branch $inst]} {
-        dict lappend groups port $pin
+    } elseif {[get_property $cell is_clock_gate]} {
+        continue
+    } elseif {[dict exists $latches [get_full_name $cell]]} {
+        dict lappend groups latches $pin
     } else {
         dict lappend groups flops $pin
     }
@@ -141,12 +132,11 @@ if {![llength [dict get $groups flops]]} {
 
 set earliest {}
 set latest   {}
-set slowest  {}
 puts [format "check_clock: %s, %s corner, %s parasitics" $odb_name $corner $parasitics]
-puts [format "check_clock: %-6s %6s %9s %9s %9s" sinks count "min (ns)" "max (ns)" "slew (ns)"]
+puts [format "check_clock: %-7s %6s %9s %9s %9s" sinks count "min (ns)" "max (ns)" "slew (ns)"]
 dict for {kind pins} $groups {
     if {![llength $pins]} {
-        puts [format "check_clock: %-6s %6d" $kind 0]
+        puts [format "check_clock: %-7s %6d" $kind 0]
         continue
     }
     set arrivals {}
@@ -161,11 +151,11 @@ dict for {kind pins} $groups {
         lappend slews [get_property $pin slew_max_rise]
     }
     set arrivals [lsort -real -index 0 $arrivals]
-    puts [format "check_clock: %-6s %6d %9.3f %9.3f %9.3f" $kind [llength $pins] \
+    puts [format "check_clock: %-7s %6d %9.3f %9.3f %9.3f" $kind [llength $pins] \
         [lindex $arrivals 0 0] [lindex $arrivals end 0] [tcl::mathfunc::max {*}$slews]]
-    lappend latest [lindex $arrivals end]
-    if {$kind in {flops srams}} {
+    if {$kind ne "gates"} {
         lappend earliest [lindex $arrivals 0]
+        lappend latest   [lindex $arrivals end]
     }
 }
 

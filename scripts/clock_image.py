@@ -17,7 +17,6 @@ COLOURS = {
     "flop":   (215, 225, 240),
     "free":   (220, 40, 40),
     "gated":  (40, 90, 200),
-    "port":   (40, 160, 60),
     "gate":   (0, 0, 0),
 }
 
@@ -92,8 +91,6 @@ while queue:
         inst = iterm.getInst()
         name = inst.getMaster().getName()
         load_part = part
-        if inst.getName() == "clock_port_root":
-            load_part = "port"
         draw_line(source, centre(inst), COLOURS[load_part])
         if name.startswith("sg13g2_slgcp"):
             gates.append(inst)

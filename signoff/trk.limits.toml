@@ -18,10 +18,11 @@ top_supply_layer = "TopMetal1"
 # Clocks
 # ------------------------------------------------------------------------------
 
+# Core clock of 115 x 1.023 MHz (117.645 MHz)
 [[timing.clock]]
 name           = ["clk"]
 modes          = ["func"]
-period_ns      = 8.503
+period_ns      = 8.500
 uncertainty_ns = [0.05, 0.26]
 
 [[timing.clock]]

@@ -49,15 +49,6 @@ names  = ["scan_lockup_*"]
 reason = "lockup latch between the clk and configuration-domain parts of scan chain 0"
 
 # ------------------------------------------------------------------------------
-# Clock offsets
-# ------------------------------------------------------------------------------
-
-[[timing.offset]]
-name   = ["u_stream_in.s_axis_tready*", "u_stream_in.next_index*", "u_stream_in.next_channel*",
-          "u_stream_in.beat_valid*", "u_stream_in.stream_error*", "u_stream_in.beat_data*"]
-reason = "first registers of the stream inputs, clocked from a branch at the clk pin ahead of the tree so that input hold needs few delay cells"
-
-# ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
 

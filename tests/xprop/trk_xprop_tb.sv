@@ -12,8 +12,7 @@ module trk_xprop_tb;
   // ==========================================================================
 
   localparam real POWER_UP_NS     = 50.0;
-  localparam real CLK_HIGH_NS     = 4.251;
-  localparam real CLK_LOW_NS      = 4.252;
+  localparam real CLK_HALF_NS     = 4.25;
   localparam real CFG_HALF_NS     = 10.0;
   localparam real ENGINE_RESET_NS = 200.0;
   localparam real CFG_RESET_NS    = 100.0;
@@ -77,13 +76,11 @@ module trk_xprop_tb;
   // Clocks
   // ==========================================================================
 
-  // The two half periods differ by 1 ps to give 8.503 ns at 1 ps resolution
   initial begin
     #(POWER_UP_NS);
     clk = 1'b0;
     forever begin
-      #(CLK_LOW_NS) clk = 1'b1;
-      #(CLK_HIGH_NS) clk = 1'b0;
+      #(CLK_HALF_NS) clk = ~clk;
     end
   end
 
