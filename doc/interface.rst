@@ -73,9 +73,10 @@ The register port is a four-phase handshake synchronous to ``cfg_clk``. The host
 ``cfg_err`` are valid while ``cfg_ack`` is high. The host then lowers ``cfg_req``, and the block lowers ``cfg_ack``.
 A new request may be raised once ``cfg_ack`` is low.
 
-An access crosses into ``clk`` and back. ``cfg_ack`` rises 6 to 7 ``cfg_clk`` cycles after ``cfg_req``, and falls
-about 3 cycles after ``cfg_req`` falls, once the engine has seen the request end. A refusal during an engine reset is
-answered within 2 ``cfg_clk`` cycles. Writes return 0 on ``cfg_rdata``.
+An access crosses into ``clk`` and back. ``cfg_ack`` rises at the seventh or eighth rising edge of ``cfg_clk``
+after ``cfg_req`` rises, and falls at the first to third edge after ``cfg_req`` falls. A refusal during an engine
+reset is answered within 2 ``cfg_clk`` cycles once the port takes requests (section 5). Writes return 0 on
+``cfg_rdata``.
 
 3.2 Errors
 ----------
@@ -87,7 +88,8 @@ every error.
 * The engine is busy and the access is a write of any kind, START included (R6 in *Zarzis-TRK Design Review*).
 * The engine is busy and the access reaches the memory window, read or write. No SRAM is accessed.
 * CHANNELS is written with 0 or with more than NUM_CHANNELS in bits [3:0]. Bits [31:4] are ignored.
-* The configuration domain sees the engine in reset.
+* The configuration domain sees the engine in reset. A write that the engine performed before the reset stays
+  performed (section 5).
 
 Reads of registers and of the register file are served while the engine is busy.
 
@@ -108,7 +110,8 @@ Address   Name            Access  Contents                                      
                                   of the beat refused as a stream error. [31:15] read 0
 ========  ==============  ======  ========================================================  ===========
 
-START sets BUSY, clears DONE and STREAM_ERROR and lowers ``done``. At the end of the run BUSY falls and DONE rises
+START sets BUSY, clears DONE and STREAM_ERROR and lowers ``done`` at one ``clk`` edge, and ``s_axis_tready`` rises
+at the next. At the end of the run BUSY falls and DONE rises
 together with ``done``.
 
 ERROR_POSITION is written at the ``clk`` edge at which STREAM_ERROR is set, with the position of the refused beat
@@ -144,13 +147,13 @@ the same channel's next block. They are not cleared by START or by a reset. Unus
 Addresses 0x1000 to 0x1BFF reach the six SRAMs while the engine is idle. Bits [11:9] of the address select the
 memory and bits [8:0] the word. Memory codes 6 and 7 are unmapped.
 
-=====  ====================  ==============================================
+=====  ====================  ===================================================================================
 Code   Memory                Word
-=====  ====================  ==============================================
+=====  ====================  ===================================================================================
 0-3    sample memory 0 to 3  {Q, I} of compressed sample, channel x 64 + n
-4      spectrum memory A     FFT scratch
+4      spectrum memory A     {Q, I} of FFT pass 4 of the channel's last block, at channel x 64 + index
 5      spectrum memory B     {Q, I} of bin k at channel x 64 + bitrev6(k)
-=====  ====================  ==============================================
+=====  ====================  ===================================================================================
 
 After a run, sample memory b holds the compressed samples of block b of every channel of the run, and spectrum
 memory B holds the spectrum of each channel's last block.
@@ -176,21 +179,22 @@ The outcomes of requests that meet on one address or resource are given below.
 * START and a stream error never meet in one cycle. A stream error occurs only while BUSY is set, and START is then
   refused. Were they to meet, START would clear ERROR_POSITION.
 * The engine reset clears ERROR_POSITION at any cycle, the one of a stream error included.
-* A START written while the engine is idle is accepted. The stream input raises ``s_axis_tready`` in the second
-  cycle after the engine performs the write.
+* A START written while the engine is idle is accepted (section 3.3).
 
 5 Resets
 ========
 
-Each reset may be asserted at any time, and the clock of its domain must run while it is asserted.
+Each reset may be asserted at any time, and the clock of its domain must run while it is asserted. Outside its
+reset, either clock may stop while no register access is in flight.
 
 ==============================  ================================================================================
 Event                           Outcome
 ==============================  ================================================================================
 ``rst_n`` asserted              Within 2 ``clk`` cycles the run stops, ``s_axis_tready`` and ``done`` fall, STATUS,
-                                ERROR_POSITION, CHANNELS and the G2 delays take their reset values. The register file, result
-                                registers and memories keep their contents, except that a memory or register file
-                                word that the run was writing may hold either value
+                                ERROR_POSITION, CHANNELS and the G2 delays take their reset values. The register
+                                file, result registers and memories keep their contents, except that a memory or
+                                register file word that the run writes until it stops may hold its value from
+                                before ``rst_n`` fell or any value written since
 ``rst_n`` during an access      The access ends with ``cfg_ack`` and ``cfg_err``. A write that the engine had
                                 already performed stays performed
 ``rst_n`` released              Accesses are served again once the configuration domain sees the engine out of
@@ -198,9 +202,10 @@ Event                           Outcome
                                 either refused with ``cfg_err`` and no effect, or served normally
 ``cfg_rst_n`` asserted          Within 2 ``cfg_clk`` cycles ``cfg_ack`` falls and requests are ignored until release
 ``cfg_rst_n`` during a write    The write is carried out intact if ``cfg_req`` had been high at a rising edge of
-                                ``cfg_clk`` before ``cfg_rst_n`` fell, and never in part. The host must not raise
-                                ``cfg_req`` while it holds ``cfg_rst_n`` low
-``cfg_rst_n`` released          The port serves the first request after the engine has dropped any acknowledge
+                                ``cfg_clk`` before ``cfg_rst_n`` fell, and never in part. The host lowers ``cfg_req``
+                                when it asserts ``cfg_rst_n`` and keeps it low until the release
+``cfg_rst_n`` released          The port takes requests from the fifth rising edge of ``cfg_clk`` after the
+                                release. It serves the first request after the engine has dropped any acknowledge
                                 that was pending at the reset
 ==============================  ================================================================================
 

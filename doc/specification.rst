@@ -60,8 +60,9 @@ and the estimator and stitcher follow. The FFT of the next block starts only whe
 previous one. The back end needs about 600 cycles for a block, so the compressor never waits.
 
 The run ends when the last beat has been accepted and the last block has passed the stitcher. BUSY then falls and
-``done`` rises. From START to ``done`` an eight-channel run takes 32,768 beat cycles plus the tail of the last
-block (under 700 cycles), which is under the 34,000 cycles required.
+``done`` rises. Counted from two ``clk`` cycles before ``s_axis_tready`` rises to the edge at which ``done`` rises,
+an eight-channel run takes 32,768 beat cycles plus the tail of the last block (under 700 cycles), which is under the
+34,000 cycles required.
 
 2.2 Stream input and block boundaries
 -------------------------------------
@@ -72,7 +73,8 @@ index are the block, bits [9:4] the compressed sample and bits [3:0] the beat wi
 ``s_axis_tlast`` marks beat 4,095 of every channel. A beat with ``s_axis_tlast`` high at any other index, or beat
 4,095 with ``s_axis_tlast`` low, is a stream error. The beat is dropped, ``s_axis_tready`` falls and stays low for
 the rest of the run, STREAM_ERROR is set, and the run ends as soon as the blocks already completed have passed the
-stitcher. The incomplete block is discarded.
+stitcher. The incomplete block is not transformed. The compressed samples that it completed stay in its sample
+memory.
 
 ``s_axis_tready`` is driven by a flop. It is high while the run still expects beats and falls in the cycle after
 the last beat of the last channel is accepted. The accepted beat is registered before it enters the compressor.

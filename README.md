@@ -40,8 +40,8 @@ Release 1.0 (commit d7b303b, runs full-11 and rel-11) stays buildable. The runs 
 | Placed cells | about 31,000; 37,500 at most for release 1.1 | 42,358 | 36,274 | 36,384 |
 | Cell area | 620,000 um2 at most for release 1.1 | 693,607 um2 | 600,862 um2 | 602,938 um2 |
 | ECO counts (frozen check, at most twice the estimate) | release 1.2 only | . | . | 95 cells added (at most 250), 0 removed, 0 resized, 0 moved, 372 nets rerouted (at most 560) |
-| Snapshot throughput, six channels (built) | under 34,000 cycles | 25,165 cycles | 25,165 cycles | 25,165 cycles |
-| Snapshot throughput, eight channels | under 34,000 cycles | 33,357 cycles (`make bench-eight`, commit 07a00ae) | not run again (the RTL is unchanged) | not run (frozen RTL unchanged) |
+| Snapshot throughput, six channels (built), from two `clk` cycles before `s_axis_tready` rises to the edge at which `done` rises | under 34,000 cycles | 25,165 cycles | 25,165 cycles | 25,165 cycles |
+| Snapshot throughput, eight channels, counted the same way | under 34,000 cycles | 33,357 cycles (`make bench-eight`, commit 07a00ae) | not run again (the RTL is unchanged) | not run (frozen RTL unchanged) |
 | Outline, pins and layers | 1.3:1, west-edge pins, nothing on TopMetal2 | die 1,528.32 x 1,175.58 um | the same die, pins and supply straps; `make check-floorplan` and `make check-gds` pass | the same LEF footprint and pin map (`make check-footprint`) |
 | DRC, LVS, antennas, routing | clean | clean | clean (SRAMs as black boxes, density not checked) | clean |
 | Scan | eight chains within 10% | 4,397 flops in 8 chains of 549 to 550 | the same; shift simulation passes | 4,412 flops in 8 chains of 549 to 565; shift simulation passes |
