@@ -14,7 +14,7 @@ ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(TRK_ROOT)/$(1) RUN_LOG_NAME_STEM=$(2)
 
 .PHONY: synth outline floorplan place-gp place cts route finish eco early \
         check-floorplan check-floorplan-bad flow-restart flow-stop-checks \
-        physical-checks check-clock check-clock-bad check-gds check-gds-bad \
+        physical-checks check-clock check-clock-bad clock-shift-report check-gds check-gds-bad \
         check-regfile check-regfile-bad \
         check-scan check-scan-bad scan-sim scan-sim-bad
 
@@ -186,6 +186,11 @@ CLOCK_ODB ?= 6_final.odb
 check-clock:
 	$(call ORFS_RUN,scripts/check_clock.tcl,check_clock_slow) CHECK_ODB=$(CLOCK_ODB) CLOCK_CORNER=slow NUM_CORES=4
 	$(call ORFS_RUN,scripts/check_clock.tcl,check_clock_fast) CHECK_ODB=$(CLOCK_ODB) CLOCK_CORNER=fast NUM_CORES=4
+
+# Shift-mode figures of the same sinks, reported without the caps
+clock-shift-report:
+	$(call ORFS_RUN,scripts/check_clock.tcl,clock_shift_slow) CHECK_ODB=$(CLOCK_ODB) CLOCK_CORNER=slow CLOCK_MODE=shift NUM_CORES=4
+	$(call ORFS_RUN,scripts/check_clock.tcl,clock_shift_fast) CHECK_ODB=$(CLOCK_ODB) CLOCK_CORNER=fast CLOCK_MODE=shift NUM_CORES=4
 
 check-clock-bad:
 	@for case in clock_sram_early clock_port_branch; do \

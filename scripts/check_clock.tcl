@@ -10,6 +10,7 @@ set skew_target      0.45
 set clock_name       clk
 
 set corner   $::env(CLOCK_CORNER)
+set mode     [expr {[info exists ::env(CLOCK_MODE)] ? $::env(CLOCK_MODE) : "func"}]
 set odb_name [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "6_final.odb"}]
 set failures {}
 
@@ -36,8 +37,15 @@ if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
     source $::env(CHECK_CASE)
 }
 
+# The caps bind the core clock in func mode. In shift mode clk is the scan
+# clock, which also reaches the configuration domain through the clock mux,
+# and its figures are reported without the caps.
+set sdc_key TRK_[string toupper $mode]_SDC
+if {![info exists ::env($sdc_key)]} {
+    error "check_clock: no SDC for mode $mode"
+}
 set ::clock_tree_built 1
-read_sdc $::env(TRK_FUNC_SDC)
+read_sdc $::env($sdc_key)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 
@@ -81,10 +89,28 @@ if {$routed && [file exists $spef] && [file mtime $spef] >= [file mtime $odb_fil
 # Sinks
 # ==============================================================================
 
+# Configuration domain below the clock mux, through buffers and gates
+set config_cells [dict create]
+set nets [list [[[$block findInst u_cfg_clock_mux.u_cell] getFirstOutput] getNet]]
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match {sg13g2_buf*} [[$inst getMaster] getName]] || [string match {sg13g2_slgcp*} [[$inst getMaster] getName]]} {
+            lappend nets [[$inst getFirstOutput] getNet]
+        } else {
+            dict set config_cells [$inst getName] 1
+        }
+    }
+}
+
 # Every flop, latch and SRAM clock pin that the clock reaches is a sink and
 # counts in the skew. The clock gates lead their trees, so their clock pins
 # are reported apart.
-set groups  [dict create flops {} latches {} srams {} gates {}]
+set groups  [dict create flops {} config {} latches {} srams {} gates {}]
 set latches [dict create]
 foreach cell [all_registers -clock $clock_name -level_sensitive -cells] {
     dict set latches [get_full_name $cell] 1
@@ -98,6 +124,8 @@ foreach pin [all_registers -clock $clock_name -clock_pins] {
         continue
     } elseif {[dict exists $latches [get_full_name $cell]]} {
         dict lappend groups latches $pin
+    } elseif {[dict exists $config_cells [[sta::sta_to_db_inst $cell] getName]]} {
+        dict lappend groups config $pin
     } else {
         dict lappend groups flops $pin
     }
@@ -132,7 +160,7 @@ if {![llength [dict get $groups flops]]} {
 
 set earliest {}
 set latest   {}
-puts [format "check_clock: %s, %s corner, %s parasitics" $odb_name $corner $parasitics]
+puts [format "check_clock: %s, %s mode, %s corner, %s parasitics" $odb_name $mode $corner $parasitics]
 puts [format "check_clock: %-7s %6s %9s %9s %9s" sinks count "min (ns)" "max (ns)" "slew (ns)"]
 dict for {kind pins} $groups {
     if {![llength $pins]} {
@@ -164,15 +192,20 @@ set latest    [lindex [lsort -real -index 0 $latest] end]
 set insertion [lindex $latest 0]
 set skew      [expr {[lindex $latest 0] - [lindex $earliest 0]}]
 
-puts [format "check_clock: %s insertion %.3f ns (cap %.1f, target %.1f) at %s" \
-    $corner $insertion $insertion_cap $insertion_target [lindex $latest 1]]
-puts [format "check_clock: %s skew %.3f ns (cap %.2f, target %.2f) from %s" \
-    $corner $skew $skew_cap $skew_target [lindex $earliest 1]]
+if {$mode eq "func"} {
+    set insertion_limit [format "cap %.1f, target %.1f" $insertion_cap $insertion_target]
+    set skew_limit      [format "cap %.2f, target %.2f" $skew_cap $skew_target]
+} else {
+    set insertion_limit "no cap in $mode mode"
+    set skew_limit      "no cap in $mode mode"
+}
+puts [format "check_clock: %s insertion %.3f ns (%s) at %s" $corner $insertion $insertion_limit [lindex $latest 1]]
+puts [format "check_clock: %s skew %.3f ns (%s) from %s" $corner $skew $skew_limit [lindex $earliest 1]]
 
-if {$insertion > $insertion_cap} {
+if {$mode eq "func" && $insertion > $insertion_cap} {
     fail [format "insertion %.3f ns over the cap of %.1f ns" $insertion $insertion_cap]
 }
-if {$skew > $skew_cap} {
+if {$mode eq "func" && $skew > $skew_cap} {
     fail [format "skew %.3f ns over the cap of %.2f ns" $skew $skew_cap]
 }
 
