@@ -113,18 +113,18 @@ state of each cover is given in section 2.
 2 State of the covers
 =====================
 
-The testbench covers (R1 to R6, R10, R12 and R13) ran and passed in the complete sign-off run full-10 at commit
-73ebcd2, with the RTL assertion of R1 active in every run. The model tests of R4, R9 and R13 ran and passed in
-continuous integration at commit 73ebcd2. The floorplan check of R8 ran and passed in run full-10, and it now holds
-the die to 1.3:1. The clock measurement of R7 ran on the routed layout of run full-10 and passed at both corners,
-with the SRAM clock pins inside the skew (0.411 ns at the slow corner and 0.187 ns at the fast corner). The
-``shift`` timing of R11 ran in run full-10 at every corner, after routing and with the chains stitched. Hold and
-removal are met in both modes, since the ECO stage also mends shift-mode input hold on sign-off's parasitics.
+The testbench covers (R1 to R6, R10, R12 and R13) ran and passed in the complete sign-off run full-20 at commit
+e5d1b5d, with the RTL assertion of R1 active in every run. The model tests of R4, R9 and R13 ran and passed in
+``.ci/run`` at commit e5d1b5d. The floorplan check of R8 ran and passed in run full-20, and it holds the die to 1.3:1.
+The clock measurement of R7 counts every flop, latch and SRAM clock pin (R23), and it passed on the routed layout of
+run full-20 at both corners (0.316 ns at the slow corner and 0.179 ns at the fast corner). The ``shift`` timing of R11
+ran in run full-20 at every corner, after routing and with the chains stitched. Hold and removal are met in both
+modes, since the ECO stage also mends shift-mode input hold on sign-off's parasitics.
 
 3 Release 1.2 change
 ====================
 
-The plan of the ERROR_POSITION change (*Zarzis-TRK Specification*, section 12) was reviewed against the
+The plan of the ERROR_POSITION change (*Zarzis-TRK Tracking Engine*, section 12) was reviewed against the
 requirements and the interface document alone, with cases at the register's limits and at mode changes. The
 findings are given in the table below.
 
@@ -201,3 +201,60 @@ The testbench covers of R17, R18, R20, R21 and R22 ran and passed in the bench c
 r12-2 (commit f6114a6) and r12-4 (commit 2450b00), on the patched RTL. The covers of R14 to R16 and R19 are those
 runs' sign-off checks and the own checks on their layouts, which passed. R15's chain opened between two flops of ``trk_regs`` (chain 1, 565 flops), and
 R16's gate took a gate-level leaf that had 3 loads. The release run of the change has not been made yet.
+
+4 Clock plan change
+===================
+
+The clock plan of *Zarzis-TRK Tracking Engine*, section 9, now puts the stream inputs' first registers and the clock
+mux's ``clk`` input on the register tree, counts the skew over every sink, and constrains the core clock at
+8.500 ns. The change was reviewed against the requirements, the plan and the SDC alone, with cases at both corners
+and in both modes. The findings are given in the table below, with the case that led to the change as R23.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R23
+     - The stream inputs' 50 first registers and the clock mux's ``clk`` input hung on a branch at the ``clk`` pin
+       ahead of the tree, and the clock check left the branch out of the skew. The branch reached its registers
+       0.341 ns after the pin at the slow corner and the tree its latest sink 2.288 ns after it, so the skew over
+       every sink was 1.947 ns at slow and 0.878 ns at fast against the 0.6 ns cap.
+     - high
+     - The branch is removed. The registers sit on the register tree at their pins, and their input hold is met
+       with delay cells. The clock check counts every flop, latch and SRAM clock pin that ``clk`` reaches.
+     - ``make check-clock`` at both corners, and ``make check-clock-bad``, whose case ``clock_port_branch`` hangs
+       a stream register on a branch at the pin and must fail on skew.
+   * - R24
+     - The SDC gave ``clk`` 8.503 ns, the period of the rounded 117.6 MHz. 115 x 1.023 MHz is 117.645 MHz, a
+       period of 8.5001 ns, so every setup figure was 2.85 ps optimistic.
+     - low
+     - ``clk`` is 8.500 ns in the functional SDC, its one-period bounds, synthesis and the budgets.
+     - Sign-off's ``sdc`` check against the locked period, which fails on 8.503 ns.
+   * - R25
+     - Section 7 of the plan gave the lockup latch's reason as a flow that repairs no hold into the configuration
+       domain from ``clk``, while in ``shift`` mode each register port input needs about 1.05 ns more hold delay
+       at the fast corner than in ``func``, because that domain is clocked through the mux after the tree.
+     - medium
+     - The plan states the latch's own reason (half a shift cycle of hold margin on the one shift path between
+       the domains). Hold is mended in both modes at the tree stage and in the ECO stage.
+     - Sign-off timing in ``shift`` mode at the fast corner, and ``make port-hold``.
+   * - R26
+     - In ``shift`` mode the configuration domain's flops are clocked through the mux and their own tree after the
+       register tree, and the plan gives that path no insertion or skew target.
+     - low
+     - None in the layout. The caps bind the core clock in ``func`` mode, at 117.6 MHz. In ``shift`` mode ``clk``
+       is the 25 MHz scan clock, and the insertion of the configuration domain in that mode is reported in the
+       integration notes, section 5.
+     - Sign-off timing in ``shift`` mode, setup and hold at every sink.
+
+The covers of R23 to R26 ran in run full-20 at commit e5d1b5d and passed: the clock check at both corners (0.316 ns
+and 0.179 ns of skew) and its two bad cases, sign-off's ``sdc`` check at 8.500 ns, and ``shift`` timing at every
+corner (hold +0.030 ns and removal +0.113 ns at fast) with ``make port-hold``. On the tree stage of the same run the
+clock check of release 1.1 passed the case ``clock_port_branch`` at 0.382 ns, and the present check refused it at
+2.397 ns. R26's figures, from ``make clock-shift-report`` on full-20's database, are 2.694 ns of insertion and
+0.737 ns of skew at the slow corner.

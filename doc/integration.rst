@@ -5,15 +5,17 @@ Zarzis-TRK Integration Notes
 1 Block
 =======
 
-The block ``trk`` is the snapshot tracking engine of Zarzis-TRK, hardened flat on IHP SG13G2 at 117.6 MHz with six
+The block ``trk`` is the snapshot tracking engine of Zarzis-TRK, hardened flat on IHP SG13G2 at 117.6 MHz
+(115 x 1.023 MHz, 8.500 ns) with six
 RM_IHPSG13_1P_512x32_c2_bm_bist SRAMs. The chip places it as a hard block, reaches every signal pin on its west edge
 and feeds it from a TopMetal2 grid that crosses the block's TopMetal1 supply straps.
 
-A figure followed by a run name, for example (run full-18), was read from the final database, the sign-off report or
-the check logs of that run. Run full-18 is the complete run of release 1.1, made from commit 46803c2, and it ended
-SIGNOFF PASS. Run full-19, made again from commit ecb8544, ended SIGNOFF PASS with the same final database, views and
-sign-off figures. Release 1.0's figures, where they are given for comparison, come from its release run full-11 (commit
-d7b303b). The other figures follow from the floorplan, the constraints or the kit.
+These notes describe release 1.1.1. A figure followed by a run name, for example (run full-20), was read from the
+final database, the sign-off report or the check logs of that run. Run full-20 is the complete run of release 1.1.1,
+``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit e5d1b5d, and it ended SIGNOFF PASS, as did
+``signoff run --release`` on its build (run rel-20). Figures of release 1.1 (runs full-18 and full-19, commits 46803c2
+and ecb8544) and release 1.0 (run full-11, commit d7b303b) are given where they are compared. The other figures follow
+from the floorplan, the constraints or the kit.
 
 2 Outline and orientation
 =========================
@@ -38,15 +40,15 @@ margins of 21 sites on the west and east sides and 3 rows on the south and north
 wider than 1.3:1.
 
 The views are drawn in R0, with the signal pins on the west edge (x = 0), ``clk`` at its south end and the supply
-straps running north to south. Signals are routed on Metal2 to TopMetal1, and TopMetal1 carries 3,063 um of signal
-wire besides the straps (run full-18). The grid uses Metal1, Metal5 and TopMetal1. The chip must therefore route
+straps running north to south. Signals are routed on Metal2 to TopMetal1, and TopMetal1 carries 4,147 um of signal
+wire besides the straps (run full-20). The grid uses Metal1, Metal5 and TopMetal1. The chip must therefore route
 nothing but TopMetal2 over the block. The block draws nothing on TopMetal2, and its GDS holds no TopMetal2 shape
-(run full-18).
+(run full-20).
 
 3 Pins
 ======
 
-The signal pins are given in the table below, as read from the final database (run full-18). Pins stand 3.36 um apart
+The signal pins are given in the table below, as read from the final database (run full-20). Pins stand 3.36 um apart
 from south to north, and bit 0 of each bus is its southmost pin. Their places follow from the core's south edge
 (y 11.34 um) alone, so they do not move with the width or height of the die. The budget is the external delay of
 the functional SDC (max / min, ns, from the clock edge at the clock's pin), and the figure in brackets is that of the
@@ -55,7 +57,7 @@ shift SDC, in which every signal pin is timed against ``clk``.
 ======================  ===  ======  ================  ===========  =======  ======================
 Pin                     Dir  Layer   y (um)            Size (um)    Clock    Budget (ns)
 ======================  ===  ======  ================  ===========  =======  ======================
-``clk``                 in   Metal3  16.23 to 16.53    0.60 x 0.30  clk      period 8.503 (40.0)
+``clk``                 in   Metal3  16.23 to 16.53    0.60 x 0.30  clk      period 8.500 (40.0)
 ``s_axis_tdata[31:0]``  in   Metal3  19.59 to 124.05   0.60 x 0.30  clk      3.4 / 0.0 (10.0 / 0.0)
 ``s_axis_tvalid``       in   Metal3  127.11 to 127.41  0.60 x 0.30  clk      3.4 / 0.0 (10.0 / 0.0)
 ``s_axis_tlast``        in   Metal3  130.47 to 130.77  0.60 x 0.30  clk      3.4 / 0.0 (10.0 / 0.0)
@@ -69,11 +71,11 @@ Pin                     Dir  Layer   y (um)            Size (um)    Clock    Bud
 ``cfg_ack``             out  Metal3  301.83 to 302.13  0.60 x 0.30  cfg_clk  9.0 / 0.0 (10.0 / 0.0)
 ``cfg_err``             out  Metal3  305.19 to 305.49  0.60 x 0.30  cfg_clk  9.0 / 0.0 (10.0 / 0.0)
 ``cfg_rdata[31:0]``     out  Metal3  308.55 to 413.01  0.60 x 0.30  cfg_clk  9.0 / 0.0 (10.0 / 0.0)
-``rst_n``               in   Metal3  416.07 to 416.37  0.60 x 0.30  .        8.503 max (10.0 / 0.0)
+``rst_n``               in   Metal3  416.07 to 416.37  0.60 x 0.30  .        8.500 max (10.0 / 0.0)
 ``cfg_rst_n``           in   Metal3  419.43 to 419.73  0.60 x 0.30  .        20.0 max (10.0 / 0.0)
 ``test_mode``           in   Metal3  422.79 to 423.09  0.60 x 0.30  .        held at 0 (held at 1)
 ``scan_en``             in   Metal3  426.15 to 426.45  0.60 x 0.30  clk      held at 0 (10.0 / 0.0)
-``scan_in[7:0]``        in   Metal3  429.51 to 453.33  0.60 x 0.30  clk      8.503 max (10.0 / 0.0)
+``scan_in[7:0]``        in   Metal3  429.51 to 453.33  0.60 x 0.30  clk      8.500 max (10.0 / 0.0)
 ``scan_out[7:0]``       out  Metal3  456.39 to 480.21  0.60 x 0.30  clk      held low (10.0 / 0.0)
 ======================  ===  ======  ================  ===========  =======  ======================
 
@@ -91,12 +93,12 @@ the final database.
 ===========  ===========================================  ===========================================
 Figure       VSS                                          VDD
 ===========  ===========================================  ===========================================
-Straps       40 (run full-18)                             40 (run full-18)
+Straps       40 (run full-20)                             40 (run full-20)
 Width        2.20 um                                      2.20 um
 Pitch        37.80 um                                     37.80 um
 First strap  x 22.58 to 24.78 um                          x 41.48 to 43.68 um
-Last strap   x 1,496.78 to 1,498.98 um (run full-18)      x 1,515.68 to 1,517.88 um (run full-18)
-Extent       y 10.71 to 1,164.46 um (run full-18)         y 11.12 to 1,164.87 um (run full-18)
+Last strap   x 1,496.78 to 1,498.98 um (run full-20)      x 1,515.68 to 1,517.88 um (run full-20)
+Extent       y 10.71 to 1,164.46 um (run full-20)         y 11.12 to 1,164.87 um (run full-20)
 ===========  ===========================================  ===========================================
 
 The straps alternate 18.90 um apart with VSS westmost, and the first VSS strap is centred 13.60 um east of the
@@ -111,32 +113,31 @@ holds one row of five TopVia2 (0.90 um cut, 1.06 um space, 0.50 um enclosure in 
 
 The static drop with this feed was computed with OpenROAD's ``analyze_power_grid`` by ``make supply-study``. Each
 crossing is a source behind the 0.44 ohm of its five TopVia2, and the chip's grid is taken as ideal up to the
-crossings. The cells draw the power of the sign-off workload (the workload test at 8.503 ns), computed from its
-switching activity with the typical libraries (1.20 V, 25 C) and the typical SPEF, 18.2 mW in all (run full-18). Sheet
+crossings. The cells draw the power of the sign-off workload (the workload test at 8.500 ns), computed from its
+switching activity with the typical libraries (1.20 V, 25 C) and the typical SPEF, 19.2 mW in all (run full-20). Sheet
 and via resistances are the maximum values of the *SG13G2 Process Specification*, sections 2.13 and 2.14. The chip
 straps of each net stand at the given pitch either centred on the length of the block's straps or half a pitch off.
 
-The worst drop at a cell supply pin is given in the table below (run full-18). The last row is the sign-off figure,
-which feeds every strap over its whole length, at the sign-off power of 18.1 mW.
+The worst drop at a cell supply pin is given in the table below (run full-20). The last row is the sign-off figure,
+which feeds every strap over its whole length, at the sign-off power of 19.0 mW.
 
 =============================  ===========  ===========  ===========  ===========  ==========
 Pitch per net                  VDD centred  VDD shifted  VSS centred  VSS shifted  Worst
 =============================  ===========  ===========  ===========  ===========  ==========
-50 um                          0.745 mV     0.753 mV     0.355 mV     0.359 mV     0.063%
-100 um                         0.768 mV     0.779 mV     0.371 mV     0.372 mV     0.065%
-200 um                         0.787 mV     0.937 mV     0.398 mV     0.473 mV     0.078%
-400 um                         0.959 mV     1.311 mV     0.526 mV     0.835 mV     0.109%
-Whole straps (sign-off)        0.730 mV     .            0.342 mV     .            0.061%
+50 um                          0.413 mV     0.412 mV     0.405 mV     0.407 mV     0.034%
+100 um                         0.423 mV     0.427 mV     0.414 mV     0.425 mV     0.036%
+200 um                         0.447 mV     0.560 mV     0.449 mV     0.486 mV     0.047%
+400 um                         0.583 mV     0.933 mV     0.543 mV     0.848 mV     0.078%
+Whole straps (sign-off)        0.398 mV     .            0.393 mV     .            0.033%
 =============================  ===========  ===========  ===========  ===========  ==========
 
-The drop that sign-off measured with ideal supplies is approached within 0.03 mV at 50 um. The chip's VDD and VSS
-straps should each be placed at a pitch of 200 um or less, which keeps the drop within 0.21 mV of the ideal feed
+The drop that sign-off measured with ideal supplies is approached within 0.02 mV at 50 um. The chip's VDD and VSS
+straps should each be placed at a pitch of 200 um or less, which keeps the drop within 0.17 mV of the ideal feed
 whatever the alignment, with every block strap crossed five or six times. At 400 um the alignment starts to matter.
-At every pitch the worst VDD drop is at ``clock_port_root``, the root buffer of the clock's port branch (section 5),
-which stands next to the ``clk`` pin at the south-west corner, west of the first VDD strap. With the chip straps half
-a pitch off at 200 um and 400 um the worst VSS drop moves there as well. The whole block draws 15.2 mA at the study's
-18.2 mW, which is less than the 50 mA that the process specification allows through the five TopVia2 of one crossing
-(10 mA each).
+With the chip straps centred, the worst drop is at clock buffers in the middle of the core. With the straps half a
+pitch off at 200 um and 400 um it moves to the stream inputs' delay cells next to the ``clk`` pin at the south-west
+corner, west of the first VDD strap. The whole block draws 16.0 mA at the study's 19.2 mW, which is less than the
+50 mA that the process specification allows through the five TopVia2 of one crossing (10 mA each).
 
 The kit's rule TM2.bR asks for 5.0 um between TopMetal2 lines where one of them is wider than 5.0 um and they run
 side by side for more than 50 um. The chip's 10 um straps run across the whole block, so a VDD strap and the VSS strap
@@ -146,54 +147,57 @@ the same 5.0 um from it.
 4.3 IR drop budget
 ------------------
 
-The static IR drop limit is 3% on each rail, which is 36 mV at 1.20 V. Sign-off measured 0.061% on VDD and 0.029% on
-VSS at 18.1 mW typical workload power with ideal supplies (run full-18). With the chip straps at 200 um the block's
-share was at most 0.078% (run full-18). This leaves about 2.92% of each rail, 35.0 mV, to the chip's grid between its
-supply and the crossings.
+The static IR drop limit is 3% on each rail, which is 36 mV at 1.20 V. Sign-off measured 0.033% on both VDD and VSS
+at 19.0 mW typical workload power with ideal supplies (run full-20). With the chip straps at 200 um the block's share
+was at most 0.047% (run full-20). This leaves about 2.95% of each rail, 35.4 mV, to the chip's grid between its supply
+and the crossings.
 
 5 Clock
 =======
 
 The clock tree is rooted at the ``clk`` pin at the south-west corner, and its root buffer stands next to the pin.
-Below the root each clock gate of the RTL drives a tree of its own. The insertion delay and skew from the pin, over
-the registers and the SRAM clock pins of the tree, are given in the table below from the block's own clock check (run
-full-18), together with the arrivals on the port branch.
+Below the root each clock gate of the RTL drives a tree of its own. Every register of the block is on the tree, the 50
+first registers of the stream input among them, which stand at their pins. The insertion delay and skew from the pin
+in ``func`` mode, over every sink that ``clk`` reaches (4,308 flops, the lockup latch and the six SRAM clock pins),
+are given in the table below from the block's own clock check (run full-20). The clock gates lead their trees and are
+not sinks.
 
-======  ==========  =========  ==================  ==================
-Corner  Insertion   Skew       SRAM clock pins     Port branch
-======  ==========  =========  ==================  ==================
-slow    2.288 ns    0.365 ns   2.046 to 2.105 ns   0.341 to 0.383 ns
-fast    1.031 ns    0.150 ns   0.934 to 0.979 ns   0.153 to 0.182 ns
-======  ==========  =========  ==================  ==================
+======  ==========  =========  ==================  ==================  ==========
+Corner  Insertion   Skew       Flops and latch     SRAM clock pins     Cap
+======  ==========  =========  ==================  ==================  ==========
+slow    2.273 ns    0.316 ns   1.957 to 2.273 ns   2.088 to 2.172 ns   2.7 / 0.6
+fast    1.072 ns    0.179 ns   0.893 to 1.072 ns   0.956 to 1.015 ns   2.7 / 0.6
+======  ==========  =========  ==================  ==================  ==========
 
-The port branch is a short branch of its own from the ``clk`` pin. It clocks the 50 registers of the stream input
-(the 32 data registers and the 18 handshake registers, ``s_axis_tready`` among them), which stand at their pins, and
-the test input of the configuration clock mux. These registers take the clock about 0.35 ns after the pin at the slow
-corner instead of about 2 ns on the tree, so that input hold is met with the budget's minimum input delay of 0 ns.
-The port branch is not counted in the skew.
+In ``shift`` mode ``clk`` also clocks the 89 flops of the configuration domain, through the clock mux, whose ``clk``
+input hangs on a leaf of the tree, and the domain's own tree. They take the clock 2.278 to 2.694 ns after the pin at
+the slow corner and 1.034 to 1.216 ns at the fast corner, so over every sink the shift-mode insertion is 2.694 ns and
+the skew 0.737 ns at slow, and 1.216 ns and 0.323 ns at fast (``make clock-shift-report``, run full-20). The caps of
+2.7 ns and 0.6 ns are held in ``func`` mode, where ``clk`` is the core clock. Shift-mode timing is signed off at every
+sink.
 
 The snapshot memory controller times its stream registers against the clock root, and the port budgets count from
 the clock edge at the ``clk`` pin, so the block's insertion delay lies inside the figures below. They are the arcs of
-the timing models (run full-18), which include the block's 5% on-chip variation and no clock uncertainty. The output
+the timing models (run full-20), which include the block's 5% on-chip variation and no clock uncertainty. The output
 figures are read at 10 fF of external load.
 
 =============================================  ===========  ===========
 Figure at the pins                             slow         fast
 =============================================  ===========  ===========
-Stream input setup time before the edge        4.45 ns      1.63 ns
-Stream input hold time after the edge          -0.59 ns     -0.24 ns
-``s_axis_tready`` clock-to-output, latest      3.57 ns      .
-``s_axis_tready`` clock-to-output, earliest    .            1.14 ns
-``done`` clock-to-output, latest               3.02 ns      .
-``done`` clock-to-output, earliest             .            1.14 ns
+Stream input setup time before the edge        4.64 ns      1.45 ns
+Stream input hold time after the edge          -1.32 ns     -0.25 ns
+``s_axis_tready`` clock-to-output, latest      3.49 ns      .
+``s_axis_tready`` clock-to-output, earliest    .            1.37 ns
+``done`` clock-to-output, latest               2.87 ns      .
+``done`` clock-to-output, earliest             .            1.13 ns
 =============================================  ===========  ===========
 
-The worst stream input for setup is ``s_axis_tvalid`` at both corners. Its setup time at the slow corner is 1.05 ns
-longer than in release 1.0 (3.40 ns, run full-11), because the stream registers now take the clock from the port
-branch. The budget's maximum input delay of 3.4 ns still holds, with 0.428 ns of slack (section 7). A negative hold
-time means that the data may change that long before the edge. With the budget's minimum input delay of 0 ns, the
-hold margin at the fast corner is the size of that figure, and any skew that brings the controller's clock earlier
-than the ``clk`` pin counts against it.
+The worst stream input for setup and hold is ``s_axis_tvalid`` at both corners. The stream inputs reach their
+registers through delay cells that cover the tree's insertion delay, so the setup time at the slow corner is 4.64 ns.
+The budget's maximum input delay of 3.4 ns holds with 0.186 ns of slack (section 7). A negative hold time means that
+the data may change that long before the edge. With the budget's minimum input delay of 0 ns, the hold margin at the
+fast corner is the size of that figure, and any skew that brings the controller's clock earlier than the ``clk`` pin
+counts against it.
 
 6 Resets
 ========
@@ -211,13 +215,13 @@ Reset          Clock        Minimum  Clears
 =============  ===========  =======  ============================================================================
 
 In ``shift`` mode ``test_mode`` bypasses the synchronizers, so both resets act directly and are timed against
-``clk`` with the shift budget. Their worst removal slack at the fast corner is +0.087 ns from ``rst_n`` (run
-full-18), after the ECO stage mended it on the sign-off parasitics.
+``clk`` with the shift budget. Their worst removal slack at the fast corner is +0.113 ns from ``rst_n`` (run
+full-20), after the ECO stage mended it on the sign-off parasitics.
 
 7 Port budgets
 ==============
 
-The budgets by interface are given in the table below, with the worst slack at the pins (run full-18, read by
+The budgets by interface are given in the table below, with the worst slack at the pins (run full-20, read by
 ``make port-budget`` from the endpoint slacks of the sign-off timing runs). Every input is driven by an sg13g2_buf_4
 and every output is loaded with 10 fF in both modes. The clock uncertainty is 0.26 ns for setup and 0.05 ns for hold
 on ``clk``, and 0.6 ns and 0.05 ns on ``cfg_clk``, with 5% on-chip variation. The shift slacks include recovery and
@@ -226,20 +230,20 @@ removal.
 =====================  =========  ======================  ======================  ===========  ==========
 Interface              Clock      Input max / min         Output max / min        Setup, slow  Hold, fast
 =====================  =========  ======================  ======================  ===========  ==========
-Stream inputs          clk        3.4 / 0.0 ns            .                       +0.428 ns    +0.167 ns
-``s_axis_tready``      clk        .                       3.8 / 0.0 ns            +0.776 ns    +1.120 ns
-``done``               clk        .                       4.3 / 0.0 ns            +0.828 ns    +1.118 ns
-Register port inputs   cfg_clk    9.0 / 0.0 ns            .                       +7.634 ns    +0.258 ns
-Register port outputs  cfg_clk    .                       9.0 / 0.0 ns            +8.580 ns    +0.452 ns
-Resets                 .          one period, no hold     .                       +4.200 ns    .
-``scan_in`` in func    .          one period, no hold     .                       +4.414 ns    .
-Shift inputs           clk 40 ns  10.0 / 0.0 ns           .                       +23.682 ns   +0.087 ns
-Shift outputs          clk 40 ns  .                       10.0 / 0.0 ns           +26.073 ns   +0.598 ns
+Stream inputs          clk        3.4 / 0.0 ns            .                       +0.186 ns    +0.195 ns
+``s_axis_tready``      clk        .                       3.8 / 0.0 ns            +0.810 ns    +1.366 ns
+``done``               clk        .                       4.3 / 0.0 ns            +0.773 ns    +1.163 ns
+Register port inputs   cfg_clk    9.0 / 0.0 ns            .                       +5.152 ns    +1.020 ns
+Register port outputs  cfg_clk    .                       9.0 / 0.0 ns            +8.438 ns    +0.484 ns
+Resets                 .          one period, no hold     .                       +4.212 ns    .
+``scan_in`` in func    .          one period, no hold     .                       +3.922 ns    .
+Shift inputs           clk 40 ns  10.0 / 0.0 ns           .                       +24.009 ns   +0.113 ns
+Shift outputs          clk 40 ns  .                       10.0 / 0.0 ns           +26.110 ns   +1.088 ns
 =====================  =========  ======================  ======================  ===========  ==========
 
-The budgets are unchanged from release 1.0. The stream inputs keep less setup slack than in its run full-11
-(+1.430 ns), because their registers take the clock from the port branch (section 5). The setup slack of
-``s_axis_tready`` fell from +1.085 ns, and the hold slack of the register port inputs from +1.127 ns.
+The budgets are unchanged from release 1.0, with the functional periods of the constraints. The stream inputs'
+setup slack is set by the handshake registers at the pins, whose next-state logic stands about 1 mm away in the core,
+so that the worst input path (``s_axis_tvalid`` to ``u_stream_in.next_channel[0]``) crosses the core and back.
 
 The period that bounds each reset is that of its own clock. ``test_mode`` and ``scan_en`` must be tied low in normal
 operation.
@@ -253,7 +257,7 @@ below.
 ======  ==============  ===========  ==================  =======================================================
 Mode    ``test_mode``   ``scan_en``  ``clk``             Use
 ======  ==============  ===========  ==================  =======================================================
-func    0               0            8.503 ns            normal operation, ``scan_out`` held low
+func    0               0            8.500 ns            normal operation, ``scan_out`` held low
 shift   1               free         40.0 ns (25 MHz)    scan shift and capture
 ======  ==============  ===========  ==================  =======================================================
 
@@ -262,7 +266,7 @@ shift   1               free         40.0 ns (25 MHz)    scan shift and capture
 through the clock mux, so ``cfg_clk`` is not used. ``scan_en`` stays free, so the capture cycle is timed as well as
 the shift.
 
-The chains hold 4,397 scan flops (run full-18). Their lengths are given in the table below (run full-18).
+The chains hold 4,397 scan flops (run full-20). Their lengths are given in the table below (run full-20).
 
 ======  ====  ====  ====  ====  ====  ====  ====  ====
 Chain   0     1     2     3     4     5     6     7
@@ -271,7 +275,7 @@ Flops   549   550   549   550   549   550   550   550
 ======  ====  ====  ====  ====  ====  ====  ====  ====
 
 Chain 0 ends with the flops of the configuration domain behind one lockup latch (sg13g2_dllrq_1). The shift
-simulation of the final netlist passes on all eight chains at these lengths (run full-18).
+simulation of the final netlist passes on all eight chains at these lengths (run full-20).
 
 9 Views
 =======
@@ -326,49 +330,21 @@ out the derate of the output driver's change in delay with load (up to 0.06 ns a
 
 A clock-to-output arc holds one value. The slow model holds the latest arrival and the fast model the earliest, so
 hold through the outputs at the slow corner and setup through the outputs at the fast corner are optimistic at the
-chip (by up to 0.34 ns and 0.13 ns, run full-18). The resets and ``scan_in`` appear as setup arcs against their clock,
+chip (by up to 0.34 ns and 0.15 ns, run full-20). The resets and ``scan_in`` appear as setup arcs against their clock,
 derived from the SDC's one-period maximum delays. The resets have no hold arc.
 
 The check compares every port's setup, hold and clock-to-output arc with flat timing of the netlist view at the same
 corner, with the sign-off SPEF and the SDC's derates, within 10 ps. That tolerance covers the known difference, the
 port wire that the model lumps into the pin capacitance (2.3 ps on ``done``), and it is a third of the flow's 30 ps
-hold margin. The worst difference was under 1 ps at either corner (run full-18).
+hold margin. The worst difference was under 1 ps at either corner (run full-20).
 
 10 Release 1.2
 ==============
 
-Release 1.2 adds the read-only register ERROR_POSITION at 0x005 (*Zarzis-TRK Interface*, section 3.3), made as an
-ECO on release 1.1's routed layout. The outline, the pins, their order and places, the supply straps, the clocks,
-the modes and the constraints are those of release 1.1. The ECO passed sign-off in run r12-4 (commit 2450b00) on a
-copy of full-19's database, and its release run has not been made yet, so the figures of the other sections stay
-those of release 1.1.
-
-10.1 Register map
------------------
-
-Release 1.1 refuses every access to 0x005 with ``cfg_err``. Release 1.2 serves reads of 0x005 and refuses writes
-to it, so firmware can tell the two releases apart by a read of 0x005, since ID and PARAMS are unchanged. Every
-other address behaves as in release 1.1.
-
-10.2 Views
-----------
-
-The views of release 1.2 are built from the ECO's database into ``build/eco/views`` by ``make signoff``, and
-``make views`` still builds release 1.1's from its own database. The changes from release 1.1 are given in the table
-below.
-
-==========================  ====================================================================================
-View                        Change from release 1.1
-==========================  ====================================================================================
-trk.lef                     equal to release 1.1's file, antenna areas included (runs r12-2 and r12-4), and held to its
-                            SIZE, pins and pin shapes by ``make check-footprint``
-trk_*.lib                   the same ports and arcs, with values from the ECO's layout (the largest
-                            clock-to-output shift and the output hold optimism move by 1 ps)
-trk.v, trk_pwr.v            110 cells added (the ECO's 95 and 15 antenna diodes), none removed (run r12-4)
-trk_*.spef                  the new and rerouted nets, from the sign-off extraction of the ECO's layout
-trk.gds                     the ECO's cells, their fill and wires
-trk_*.sdc, trk_pins.csv     equal to release 1.1's files
-==========================  ====================================================================================
+Release 1.2 adds the read-only register ERROR_POSITION at 0x005 (*Zarzis-TRK Interface*, section 3.3) as an ECO on
+release 1.1's layout, whose scripts run at commit b3d7511. Release 1.1.1 does not carry it. Like release 1.1 it
+refuses every access to 0x005 with ``cfg_err``, so firmware can tell the releases apart by a read of 0x005, since ID
+and PARAMS are unchanged.
 
 11 Not checked
 ==============

@@ -11,7 +11,7 @@ count from the clock's edge at its pin.
 ==================  =====  =====  ===========  =================================================================
 Port                Dir    Width  Clock        Function
 ==================  =====  =====  ===========  =================================================================
-``clk``             in     1      .            engine clock, 117.6 MHz
+``clk``             in     1      .            engine clock, 117.6 MHz (115 x 1.023 MHz)
 ``rst_n``           in     1      .            engine reset, active low, asynchronous
 ``cfg_clk``         in     1      .            register port clock, 50 MHz, asynchronous to ``clk``
 ``cfg_rst_n``       in     1      .            register port reset, active low, asynchronous
@@ -116,10 +116,10 @@ together with ``done``.
 
 ERROR_POSITION is written at the ``clk`` edge at which STREAM_ERROR is set, with the position of the refused beat
 (section 2). An accepted START and the engine reset clear it, and nothing else changes it, a refused write to
-CONTROL included. Its contents are meaningful while
-STREAM_ERROR is set, where 0 is beat 0 of channel 0, and it reads 0 after a run without a stream error. Like STATUS
-it is read while the engine is busy. A write to it is refused with ``cfg_err``. Release 1.1 of the block leaves
-address 0x005 unmapped, so a read there is refused with ``cfg_err`` and returns 0.
+CONTROL included. Its contents are meaningful while STREAM_ERROR is set, where 0 is beat 0 of channel 0, and it
+reads 0 after a run without a stream error. Like STATUS it is read while the engine is busy. A write to it is refused
+with ``cfg_err``. ERROR_POSITION comes with release 1.2. Releases 1.1 and 1.1.1 leave address 0x005 unmapped, so a
+read there is refused with ``cfg_err`` and returns 0.
 
 Channel c (0 to NUM_CHANNELS - 1) has the registers below at 0x100 + 16c + offset. Offsets 12 to 15 and the
 channels above NUM_CHANNELS - 1 are unmapped.

@@ -10,12 +10,12 @@ a stored snapshot of four 2 ms blocks for each tracked satellite in turn. The en
 block, compresses it to 64 complex samples, transforms them with a 64-point zoom FFT, estimates the frequency and
 phase of the peak and adds the four blocks of each channel coherently.
 
-The block is hardened flat as one level, ``trk``, on IHP SG13G2 at 117.6 MHz (8.503 ns) with six
-RM_IHPSG13_1P_512x32_c2_bm_bist SRAMs. The channel count ``NUM_CHANNELS`` sets the size of the register file, the
-result registers and the memory regions. The trial placement set it to 6, the count within the accepted range of 6
-to 8 that comes nearest the planned 31,000 placed cells (the run record *Channel count* gives the figures). The
-throughput figures below are given for 8 channels, the largest count, and the register file is described for 8
-rows, of which the first NUM_CHANNELS exist.
+The block is hardened flat as one level, ``trk``, on IHP SG13G2 at 117.6 MHz (115 x 1.023 MHz, a period of
+8.500 ns) with six RM_IHPSG13_1P_512x32_c2_bm_bist SRAMs. The channel count ``NUM_CHANNELS`` sets the size of the
+register file, the result registers and the memory regions. The trial placement set it to 6, the count within the
+accepted range of 6 to 8 that comes nearest the planned 31,000 placed cells (the run record *Channel count* gives the
+figures). The throughput figures below are given for 8 channels, the largest count, and the register file is
+described for 8 rows, of which the first NUM_CHANNELS exist.
 
 The ports, registers and the order of competing requests are given in *Zarzis-TRK Interface*. This document gives
 the units, the arithmetic, the memories, clocks and resets, and the physical plan.
@@ -319,7 +319,7 @@ The clocks are given in the table below. All flops are rising-edge.
 ============  ===========  =============================  =============================================
 Clock         Port         Period                         Domain
 ============  ===========  =============================  =============================================
-``clk``       ``clk``      8.503 ns (117.6 MHz)           engine, register file, memories, registers
+``clk``       ``clk``      8.500 ns (115 x 1.023 MHz)     engine, register file, memories, registers
 ``cfg_clk``   ``cfg_clk``  20 ns (50 MHz), asynchronous   register port interface
 ============  ===========  =============================  =============================================
 
@@ -391,8 +391,9 @@ The scan outputs are ``scan_in`` ANDed with ``test_mode`` in the RTL, so they ar
 replacement and stitching add the eight chains between each ``scan_in`` and its AND gate. The chains are balanced
 within 10%, stitched by placement, and no chain ends on the first stage of a synchronizer. The placed flops are cut
 into eight regions of equal count and each region is walked in a serpentine. The flops of the configuration domain
-close chain 0 behind one lockup latch (sg13g2_dllrq_1, open while the launching clock is low), because the flow
-repairs no hold on paths into that domain from ``clk``.
+close chain 0 behind one lockup latch (sg13g2_dllrq_1, open while the launching clock is low). In ``shift`` mode
+that domain is clocked through the clock mux after the ``clk`` domain, and the latch gives the one shift path
+between them half a shift cycle of hold margin.
 
 8 Floorplan
 ===========
@@ -468,14 +469,18 @@ flops. The free-running flops and the SRAMs sit on the register tree, which star
 mean arrival matches that of the gated flops. The SRAMs are not clocked early. Their input hold (0.97 ns for A_ADDR at
 the slow corner) is met with delay cells, about one sg13g2_dlygate4sd3_1 on each of the 44 live inputs of each macro.
 
-The first registers of the stream inputs take the clock from a port branch: a buffer beside the root, fed from the
-``clk`` pin, drives one leaf buffer for each group of at most 8 of them, at the pins. The clock mux's ``clk`` input
-hangs on the same branch, so that in ``shift`` mode the register port is clocked about as early as through ``cfg_clk``.
-These registers are clocked ahead of the tree by design, so that the inputs' hold needs few delay cells.
+The first registers of the stream inputs sit on the register tree like every other flop, and they are placed at
+their pins. The stream inputs have a minimum input delay of 0 against the ``clk`` pin, so each input path carries
+delay cells for the tree's insertion delay at the fast corner (about 1 ns) plus the register's hold time. The clock
+mux's ``clk`` input hangs on the tree too, so in ``shift`` mode the configuration domain is clocked after the
+``clk`` domain, and the register port inputs and the paths between the two domains get their hold delay cells in
+that mode.
 
 The design targets are 2.4 ns of insertion delay and 0.45 ns of skew at the slow corner, within the caps of 2.7 ns and
-0.6 ns. Skew is counted over the flops and the SRAM clock pins. The clock gates, which lead their trees, and the
-registers of the port branch are reported apart, and the port branch is held to the insertion cap alone.
+0.6 ns at either corner. Insertion and skew are taken in ``func`` mode, where ``clk`` is the core clock, over every
+sink that it reaches: the flops, the lockup latch and the SRAM clock pins. The clock gates lead their trees and are
+reported apart. In ``shift`` mode the configuration domain behind the mux joins the sinks, and the skew over them
+exceeds 0.6 ns. Those figures are reported without the caps (*Zarzis-TRK Integration Notes*, section 5).
 
 10 Timing budgets
 =================
@@ -486,12 +491,12 @@ The budgets below are for the slow corner (1.08 V, 125 C) with 0.26 ns of setup 
 Path                Budget
 ==================  ===========================================================================================
 SRAM read           6.45 ns clock-to-output, derated to 6.77 ns, and 0.34 ns setup of the capture register
-                    leave 8.503 - 0.26 - 6.77 - 0.34 = 1.13 ns for the wire and clock OCV
-Phase loop          register file read, 32-bit add and write back within 8.503 - 0.26 = 8.24 ns less
+                    leave 8.500 - 0.26 - 6.77 - 0.34 = 1.13 ns for the wire and clock OCV
+Phase loop          register file read, 32-bit add and write back within 8.500 - 0.26 = 8.24 ns less
                     clock-to-output and setup
-``s_axis_tready``   insertion, clock-to-output and wire within 8.503 - 3.8 - 0.26 = 4.44 ns
-``done``            the same within 8.503 - 4.3 - 0.26 = 3.94 ns
-Stream inputs       3.4 ns outside, so 8.503 - 3.4 - 0.26 = 4.84 ns to the input register, plus insertion
+``s_axis_tready``   insertion, clock-to-output and wire within 8.500 - 3.8 - 0.26 = 4.44 ns
+``done``            the same within 8.500 - 4.3 - 0.26 = 3.94 ns
+Stream inputs       3.4 ns outside, so 8.500 - 3.4 - 0.26 = 4.84 ns to the input register, plus insertion
 Register port       9 ns each way in a 20 ns period, less 0.6 ns of uncertainty
 FFT butterfly       complex multiply over 2 stages, rounding in a third
 CORDIC              one stage per cycle
@@ -525,9 +530,10 @@ therefore restored the frozen text, and ``rtl/`` equals commit 38adc90.
 
 Release 1.2 adds the read-only register ERROR_POSITION at 0x005 (*Zarzis-TRK Interface*, section 3.3). It holds
 the beat index and channel of the beat that a run refused as a stream error, so that a replay can be debugged from
-the register port alone. Release 1.1 is signed off and already with chip integration, so the change is made as a
-functional ECO on release 1.1's routed database. The frozen RTL, constraints and flow scripts stay as they are and
-still rebuild release 1.1. The RTL and bench changes are patches that the Makefile applies to a copy.
+the register port alone. The change is a functional ECO on release 1.1's routed database, and the RTL and bench
+changes are patches that the ECO's make targets apply to a copy. The ECO's scripts and patches in ``eco/`` run at
+commit b3d7511, where the Makefile builds release 1.1 and includes them. The current layout, release 1.1.1, does not
+carry the change, and the ECO is outside its build and continuous integration.
 
 12.2 RTL change
 ---------------
@@ -585,8 +591,8 @@ each stage.
 3. Each new cell is placed in free sites near the pins that it connects, after the filler cells there are
    removed. The clock gate takes a leaf of the tree's gate level that has fewer than 8 loads, and drives a gated
    tree of the depth of the decode gate's. The new flops are stitched into a chain between two flops of
-   ``trk_regs`` on ``clk`` trees, so that no shift path starts at a port-branch register or crosses clocks, and
-   that chain grows by 15.
+   ``trk_regs`` on ``clk`` trees, so that no shift path starts at a register of release 1.1's port branch or crosses
+   clocks, and that chain grows by 15.
 4. Only the nets that were created or changed are routed, globally and then in detail, and the routing of every
    other net is kept.
 5. Sign-off extracts the layout. Timing is repaired on its parasitics by sizing new cells and by buffers on new or
@@ -602,9 +608,9 @@ are held to twice the estimate, and no cell may move.
 12.5 Timing of the new paths
 ----------------------------
 
-``stream_error`` is one of the stream inputs' first registers, which take ``clk`` from the port branch at the pin
-ahead of the tree (section 9), about 1 ns early at the fast corner. Its path to the clock gate's enable therefore
-needs hold margin, as its existing path to STREAM_ERROR has. ``beat_index``, ``beat_channel``, the START decode and
+``stream_error`` is one of the stream inputs' first registers, which in release 1.1's layout take ``clk`` from a
+port branch at the pin ahead of the tree, about 1 ns early at the fast corner. Its path to the clock gate's enable
+therefore needs hold margin, as its existing path to STREAM_ERROR has. ``beat_index``, ``beat_channel``, the START decode and
 the new flops are on the register tree. The path from the held address through ``position_select`` to the read
 value is covered by the existing two-cycle exception from ``u_regs.address`` to ``u_regs.register_value``, whose
 assertion in ``trk_regs`` stays. In ``shift`` mode the clock gate is opened by ``scan_en`` on its test input, and the

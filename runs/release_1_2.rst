@@ -3,7 +3,7 @@ Release 1.2
 ===========
 
 Release 1.2 adds the read-only register ERROR_POSITION at 0x005 (*Zarzis-TRK Interface*, section 3.3) as a
-functional ECO on release 1.1's routed layout (*Zarzis-TRK Specification*, section 12). The frozen RTL, constraints
+functional ECO on release 1.1's routed layout (*Zarzis-TRK Tracking Engine*, section 12). The frozen RTL, constraints
 and flow scripts still build release 1.1. ``make eco-source`` applies ``eco/rtl.patch`` and ``eco/bench.patch`` to a
 copy in ``build/eco/source``, and the ECO stages in ``eco/`` change a copy of release 1.1's ``6_final.odb``.
 ``signoff/trk_eco.toml`` signs the result off with the locked limits, the modes, macros, offsets and crossings of

@@ -39,10 +39,15 @@ r12-2          f6114a6  ECO repair   +0.039      0           +0.029     not read
 rel-r12-2      f6114a6  release      +0.039      0           +0.029     not read  0          602,473
 r12-3          none     ECO trial    -0.921      not read    -0.685     not read  not read   stopped at the repair
 r12-4          2450b00  ECO repair   +0.118      0           +0.029     not read  0          36,384 cells, 602,938
+full-20        e5d1b5d  ECO          +0.128      0           +0.030     0         0          36,409 cells, 604,453
+rel-20         e5d1b5d  release      +0.128      0           +0.030     not read  0          604,453
 =============  =======  ===========  ==========  ==========  =========  ========  =========  ==========================
 
 Records:
 
+* *Release 1.1.1* (runs full-20 and rel-20) in ``release_1_1_1.rst``. full-20 is the complete run of release 1.1.1
+  from a fresh clone of e5d1b5d, at 8.500 ns, and rel-20 the sign-off command's release bars on its build. Slack and
+  hold are read as in the fourth sign-off.
 * *Release 1.2* (runs r12-1, r12-2, rel-r12-2, r12-3 and r12-4) in ``release_1_2.rst``. They ran the ECO on a copy of full-19's final
   database in a development build folder. Slack and hold are from ``signoff`` on the ECO's layout, with r12-1's hold
   figure the shift-mode removal miss, and r12-3's from the repair stage's timing on sign-off's parasitics.
